@@ -204,8 +204,9 @@ cycles before Y.
 Link selection
 --------------
 
-Rank stage 2 sees the 16 counts of the cell's row, the 16 reach bits and the
-live queue credits, and decides as follows.
+Rank stage 2 sees the 16 counts of the cell's row, the 16 reach bits, the links
+taken by the same-destination cells in flight ahead of the cell, and the live
+queue credits. It decides as follows.
 
 1. ``reach`` = reach bits of the destination. If ``reach`` is 0, the cell is
    dropped and counted in ``drop_reach``.
@@ -213,22 +214,45 @@ live queue credits, and decides as follows.
    ``eligible`` is 0, the cell holds and reads the credits again next cycle. A
    cell that finds ``eligible`` 0 when it has already held for the hold limit
    cycles is dropped instead, and counted in ``drop_hold``.
-3. ``mask`` = the links taken by the same-destination cells in flight ahead of the
-   cell, from the newest of them that started a round back to the newest of all
-   (all of them if none started a round). Dropped cells take no link.
-4. If ``eligible`` and not ``mask`` is nonzero, the cell takes the link of least
-   count in it. Otherwise the cell starts a new round and takes the link of least
-   count in ``eligible``.
-5. Ties go to the lower link number.
-6. ``gnt_halve`` is 1 when bit 15 of the chosen link's count (as ranked) is 1 and
-   no same-destination cell in flight ahead already carries a halve.
+3. The rank count of link l is the row's count of l plus 64 for each
+   same-destination cell in flight ahead of the cell that took l. It is an
+   unsigned 17-bit sum and never wraps.
+4. The cell takes the eligible link with the lowest rank count. Ties go to the
+   lower link number.
+5. ``gnt_halve`` is 1 when bit 15 of the chosen link's count in the row (not its
+   rank count) is 1 and no same-destination cell in flight ahead of the cell
+   carries a halve.
 
 A taken link consumes one free row at once, so the next cell sees it. A queue
 row is returned when its cell's last beat has left the bank.
 
-Example: destination 7 reaches links A and B with equal counts, and six cells
-arrive back to back. They take A, B, A, B, A, B: cell 2 finds A and B masked and
-starts a round, cell 3 masks only A, cell 4 starts the next round.
+The rank count adds exactly 64 bytes for a cell in flight ahead, whatever that
+cell adds to the count when it writes back. The following cases follow from the
+rule and the definition of in flight ahead, and are stated so that you need not
+derive them:
+
+- A dropped cell takes no link and adds nothing to any rank count. A cell in
+  flight ahead with a halve adds its 64 bytes to the rank count all the same,
+  and the counts that are ranked are the row's, which lack that halve.
+- A hold at rank stage 2 does not change the rank counts of the held cell or of
+  the cells behind it: their rows were formed at their lookups and the cells in
+  flight ahead of each are fixed at its issue. The held cell reads only the
+  credits again.
+- Cells to other destinations, interleaved with the cell's own destination,
+  neither add to its rank counts nor end the in-flight state of its cells.
+- A configuration cell starts only when every earlier cell has written back,
+  and the reset clears every count, so neither leaves a cell in flight ahead of
+  a later one.
+
+Examples:
+
+- Destination 7 reaches links A and B with equal counts, and six cells arrive
+  back to back. They take A, B, A, B, A, B: cell 2 sees A at 64 more than B and
+  takes B, cell 3 sees both at 64 more and takes A.
+- Link A is 4,096 bytes below link B, and cells to the destination arrive back
+  to back. Every cell takes A until A's rank count reaches B's (64 cells), and
+  from then on the cells alternate, so the counts of A and B end within 64
+  bytes of each other.
 
 Links
 -----

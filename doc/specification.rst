@@ -87,7 +87,7 @@ spine  in-flight table  800      Granted link and halve of recent cells, by issu
                                  order
 spine  delay line       4,500    The 512-bit cell from ingress to grant, one clock
                                  gate per stage
-spine  ranking          7,500    16-way rank by count, mask, selection, halve and
+spine  ranking          7,500    16-way rank by rank count, selection, halve and
                                  drop
 spine  queue credits    500      Free rows of the 16 link queues
 spine  configuration    2,500    Command decode, plane register bus, counters,
@@ -152,8 +152,8 @@ of the in-flight table)
 Spine to plane crossing of the lookup                        1
 Count macro address, then read data and forward              2
 Plane to spine crossing of the rows and reach bits           1
-Rank stage 1 (reach, 120 pairwise compares, older mask)      1
-Rank stage 2 (last mask term, selection, credit take)        1
+Rank stage 1 (rank counts, 120 pairwise compares, 3 ways)    1
+Rank stage 2 (term of the cell ahead, selection, credit)     1
 Grant and cell register at the spine's edge                  1
 Spine to plane crossing of the grant and cell                1
 Bank write and count write-back                              1
@@ -164,8 +164,12 @@ Four of the ten cycles are crossings, because each spine-plane wire has a
 register at both ends. The count macro needs one cycle for the address and one
 for the data. The 16-way rank does not fit one cycle, so it is split. The stage-2
 loop runs from the live queue credits through selection and back to the credits.
-It closes in one cycle because the compares and the mask of the older cells are
-formed in stage 1. The grant register keeps that loop apart from the long wires
+It closes in one cycle because the rank counts and their compares are formed in
+stage 1. Only the term of the cell directly ahead, which is decided in stage 2
+in the same cycle, is left for stage 2. Stage 1 therefore forms each of the 120
+compares three ways (as they are, with 64 bytes more on the first link, and with
+64 bytes more on the second) and stage 2 picks one of the three for each pair
+from the link that the cell ahead took. The grant register keeps that loop apart from the long wires
 into the planes.
 
 The one spare cycle is kept in reserve. If a crossing or the ranking fails to
@@ -197,9 +201,18 @@ that a test finds such a dependence.
 
 The spine ranks 16 counts that can be a few write-backs old. Cells to the same
 destination in flight together would all pick the same link without a
-correction. Each cell therefore masks the links taken by the same-destination
-cells in flight ahead of it, and a cell that finds nothing left starts a new
-round. The selection rule is given in the Kanoite-SPR interface, Link selection.
+correction. Each cell therefore ranks a link by its rank count: the row's count
+plus 64 bytes for each same-destination cell in flight ahead of it that took
+that link. That is the count the link will hold once those cells have written
+back, so equal counts give the links in turn, and a link far below the others
+takes every cell until it has caught up. The counts of the reachable links
+therefore converge under back-to-back traffic to one destination. The selection
+rule is given in the Kanoite-SPR interface, Link selection.
+
+At most eight cells are in flight ahead of a cell (see Halve margin), so a rank
+count is at most 65,535 + 512 and takes 17 bits. The terms of the cells ahead
+of the one directly ahead are known when the cell enters stage 1, from the
+table entries written as those cells left stage 2.
 
 The in-flight table holds the destination, granted link and halve of each cell,
 indexed by issue order. It is sixteen entries deep. At lookup, a cell records
@@ -314,10 +327,12 @@ wires in all four placements. Flat timing checks it in each of them.
 Halve margin
 ~~~~~~~~~~~~
 
-Counts are 16 bits wide. A cell sets ``gnt_halve`` when bit 15 of the count it
-ranked for its chosen link is set, so a link that is granted without a halve had
-a ranked count of at most 32,767. The ranked count misses the increments of the
-cells in flight ahead of the cell, and the cell then adds its own.
+Counts are 16 bits wide. A cell sets ``gnt_halve`` when bit 15 of its row's
+count for its chosen link is set, so a link that is granted without a halve had
+a row count of at most 32,767. The row count misses the increments of the
+cells in flight ahead of the cell, and the cell then adds its own. The rank
+count allows 64 bytes for each of them, which is exact until the weights
+exist; the margin below allows for the largest weight.
 
 The cells in flight ahead were issued earlier and had not written back when the
 row was formed. They sit in the pipeline from issue (edge E+1) to write-back
@@ -331,7 +346,7 @@ With the largest increment that the link weight can give (512 bytes):
 =========================================================  ========
 Term                                                       Bytes
 =========================================================  ========
-Largest ranked count without a halve                       32,767
+Largest row count without a halve                          32,767
 Eight cells in flight ahead, 512 each                      4,096
 The cell's own increment                                   512
 Largest count reached                                      37,375
@@ -503,7 +518,9 @@ sign off at the same targets on both levels. The plane is prepared for it:
 - The weights go in spare plane addresses. Local addresses 0x601 to 0x60F are
   kept free for them and, like every other spare address, read 0 until then.
   The 12-bit ``cfg_addr`` already reaches them, so no pin is added.
-- Spare cells are spread over the plane core.
+- The core is placed at 53%, so the change can place its new cells in the free
+  sites beside the logic it changes. No spare cells are placed, because the
+  change is not limited to the metal layers.
 - Room is left beside the count write-back logic. The weight can select the
   increment from the grant register ahead of the adder, so the forward loop
   keeps its length.
