@@ -360,6 +360,44 @@ link is dropped at once. Each cycle in which ``link_credit`` is 1 returns one
 credit, so a level held for k cycles returns k credits. A count is 16 bits and
 wraps at 65,536, which the halve margin of the specification keeps out of reach.
 
+Link weights
+~~~~~~~~~~~~
+
+The link weights exist only in the ECO build (the link-weight change). In the
+frozen build their addresses are spare. Each plane holds a 2-bit weight for
+each of its four links:
+
+===========================  =======  ======  ===========================================
+Local address                Access   Reset   Contents
+===========================  =======  ======  ===========================================
+0x601 + l                    RW       0       Weight of link l in bits 1 to 0
+0x605 to 0x60F               R        0       Spare, as above
+===========================  =======  ======  ===========================================
+
+A grant to link l adds ``64 << weight[l]`` bytes to its count (64, 128, 256 or
+512), so in the ECO build the write-back of Counts reads
+
+.. code-block:: text
+
+   new[l] = (gnt_halve ? old[l] >> 1 : old[l]) + (gnt_hit && gnt_link == l ? 64 << weight[l] : 0)
+
+These rules complete the change:
+
+- A write-back uses the weight that the register holds at the write-back's
+  edge (E+10). A configuration cell runs only when every earlier cell has
+  written back, so that is the weight in force when the cell was accepted, and a
+  weight write never meets a cell in flight.
+- The spine does not know the weights. Its rank count adds 64 bytes for each
+  cell in flight ahead whatever the weight, and its halve rule covers the
+  largest increment (see the specification, Halve margin).
+- With every weight at 0 the ECO build behaves exactly as the frozen build.
+- The weights are written and read like every plane register, by plane or by
+  broadcast (a broadcast read returns the OR of the four planes). Bits 15 to 2
+  of a write are ignored and read 0.
+- The weights return to 0 at every reset, with the rest of the plane. No
+  configuration cell is accepted before the reset walk ends, so the first
+  access after a reset finds every weight at 0.
+
 Plane partition ports (``kanoite_plane``)
 -----------------------------------------
 

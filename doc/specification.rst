@@ -515,9 +515,10 @@ count, from 64 up to 512 bytes, so that a half-rate link fills faster. It will
 land as an ECO on the plane master, with outline, pins and macros unmoved, and
 sign off at the same targets on both levels. The plane is prepared for it:
 
-- The weights go in spare plane addresses. Local addresses 0x601 to 0x60F are
-  kept free for them and, like every other spare address, read 0 until then.
-  The 12-bit ``cfg_addr`` already reaches them, so no pin is added.
+- The weights go in spare plane addresses, 0x601 to 0x604 (see the interface,
+  Link weights). Local addresses 0x601 to 0x60F are kept free and, like every
+  other spare address, read 0 until then. The 12-bit ``cfg_addr`` already
+  reaches them, so no pin is added.
 - The core is placed at 53%, so the change can place its new cells in the free
   sites beside the logic it changes. No spare cells are placed, because the
   change is not limited to the metal layers.
@@ -529,3 +530,14 @@ The spine needs no change. It passes plane addresses through unchanged, and its
 halve rule already allows 512-byte increments (see Halve margin). Because a
 configuration cell waits for every earlier write-back, a weight write reaches
 only the cells accepted after it.
+
+The change is made as a block owner makes a late change. The frozen RTL,
+testbench and flow stay as they are, so the frozen database can always be
+rebuilt. The RTL, model and testbench changes are patches in ``eco/``, applied
+to a copy. The ECO stage starts from the routed plane database of the frozen
+build: the patched RTL is synthesized, the changed cones are brought into the
+database, only new and resized cells are placed with the rest locked, the
+changed nets are routed again, and the views are written. The top is then
+rebuilt around the new plane views. Each level has its own ECO sign-off
+configuration with the same limits and a record of what the frozen database
+held.
