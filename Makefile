@@ -30,7 +30,7 @@ check-lock:
 
 check-function:
 	$(SIGNOFF) run signoff/kanoite_spr.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_kanoite_spr
-	$(SIGNOFF) run signoff/kanoite_plane.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage --out build/signoff/ci_kanoite_plane
+	$(SIGNOFF) run signoff/kanoite_plane.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_kanoite_plane
 
 # Constraints and taps before routing, on every level
 check-early: ci-flow-plane synth-top

@@ -22,7 +22,7 @@ Name              Value    Meaning
 ``QUEUE_ROWS``    32       Cells in one link queue
 ``CREDIT_MAX``    63       Largest value of a link credit counter
 ``HOLD_LIMIT``    1024     Reset value of the hold limit register
-``CELL_BYTES``    64       Bytes added to a count for one cell
+``CELL_BYTES``    64       Bytes added to a count for one cell at weight 0
 ================  =======  ===================================================
 
 ``DEST_ENTRIES`` is set by the define ``KANOITE_DEST_ENTRIES`` at synthesis
@@ -178,7 +178,7 @@ skid in the spine, so a held cell and the cells behind it keep the
 rows formed at their lookups. A stage that is empty when a hold starts stays
 empty until the hold ends, so gaps between cells are kept: a cell is decided at
 rank stage 2 six edges after its issue edge, plus every edge on which the spine
-held before the cell reached rank stage 2. Stages from rank stage 2 on never
+held between its issue edge and its arrival at rank stage 2. Stages from rank stage 2 on never
 stop.
 
 Counts
@@ -235,9 +235,10 @@ derive them:
   flight ahead with a halve adds its 64 bytes to the rank count all the same,
   and the counts that are ranked are the row's, which lack that halve.
 - A hold at rank stage 2 does not change the rank counts of the held cell or of
-  the cells behind it: their rows were formed at their lookups and the cells in
-  flight ahead of each are fixed at its issue. The held cell reads only the
-  credits again.
+  the cells behind it. Their rows were formed at their lookups, and the cells in
+  flight ahead of each are fixed at its issue. The link and halve of the cell
+  directly ahead of the held cell are kept while it holds. The held cell reads
+  only the credits again.
 - Cells to other destinations, interleaved with the cell's own destination,
   neither add to its rank counts nor end the in-flight state of its cells.
 - A configuration cell starts only when every earlier cell has written back,
@@ -249,10 +250,12 @@ Examples:
 - Destination 7 reaches links A and B with equal counts, and six cells arrive
   back to back. They take A, B, A, B, A, B: cell 2 sees A at 64 more than B and
   takes B, cell 3 sees both at 64 more and takes A.
-- Link A is 4,096 bytes below link B, and cells to the destination arrive back
-  to back. Every cell takes A until A's rank count reaches B's (64 cells), and
-  from then on the cells alternate, so the counts of A and B end within 64
-  bytes of each other.
+- Link A is 4,096 bytes below link B, and cells to the destination arrive
+  while A's queue has a free row. Every cell takes A until A's rank count
+  reaches B's (64 cells), and from then on the cells alternate, so the counts
+  of A and B end within 64 bytes of each other. A link sends one cell every
+  eight cycles, so a stream of one cell per cycle fills A's queue (32 rows)
+  after about 40 cells, and the cells then go to B while A has no free row.
 
 Links
 -----
@@ -385,11 +388,20 @@ These rules complete the change:
 
 - A write-back uses the weight that the register holds at the write-back's
   edge (E+10). A configuration cell runs only when every earlier cell has
-  written back, so that is the weight in force when the cell was accepted, and a
-  weight write never meets a cell in flight.
+  written back, and the next cell enters only after its last response, so that
+  is the weight written by every configuration cell accepted before the cell
+  and by none accepted after it. A weight write never meets a cell in flight.
 - The spine does not know the weights. Its rank count adds 64 bytes for each
-  cell in flight ahead whatever the weight, and its halve rule covers the
+  cell in flight ahead whatever the weight, so during a burst it undercounts a
+  link of weight w by (64 << w) - 64 bytes for each such cell, at most 3,584
+  bytes with eight cells ahead at weight 3. Same-destination cells in flight
+  together can then take a weighted link ahead of a less loaded one. The
+  counts themselves are exact, so the error ends as those cells write back,
+  and the long-run share of each link follows its weight. This is accepted,
+  because the change lands on the plane alone. The halve rule covers the
   largest increment (see the specification, Halve margin).
+- The examples of Link selection, and every figure of 64 bytes for a grant,
+  assume every weight at 0.
 - With every weight at 0 the ECO build behaves exactly as the frozen build.
 - The weights are written and read like every plane register, by plane or by
   broadcast (a broadcast read returns the OR of the four planes). Bits 15 to 2
@@ -435,5 +447,6 @@ Port                  Width      Dir  Function
 ``link_credit``       4          in   Credit pulses
 ====================  =========  ===  =====================================================
 
-A register access is sent only when no lookup or grant is in flight, and the next
-one only after ``cfg_ack``.
+A register access is sent only when no lookup or grant is in flight, never
+sampled before edge 133 of the Reset table, when the walk has ended, and the next one
+only after ``cfg_ack``.

@@ -203,11 +203,16 @@ The spine ranks 16 counts that can be a few write-backs old. Cells to the same
 destination in flight together would all pick the same link without a
 correction. Each cell therefore ranks a link by its rank count: the row's count
 plus 64 bytes for each same-destination cell in flight ahead of it that took
-that link. That is the count the link will hold once those cells have written
-back, so equal counts give the links in turn, and a link far below the others
-takes every cell until it has caught up. The counts of the reachable links
-therefore converge under back-to-back traffic to one destination. The selection
-rule is given in the Kanoite-SPR interface, Link selection.
+that link. Unless one of those cells carries a halve, that is the count the link
+will hold once they have written back, so equal counts give the links in turn,
+and a link far below the others takes every cell until it has caught up, as
+long as its queue has a free row. The counts of the reachable links therefore
+converge when the links drain the traffic offered to them. Links that cannot
+drain it fill their queues, each freed row then goes to the next cell, and a gap
+between them closes only by halving. After a halve, the few cells whose rows
+were formed before it rank unhalved counts and can take a link that is up to
+half their increments above the lowest. The selection rule is given in the
+Kanoite-SPR interface, Link selection.
 
 At most eight cells are in flight ahead of a cell (see Halve margin), so a rank
 count is at most 65,535 + 512 and takes 17 bits. The terms of the cells ahead
@@ -215,9 +220,10 @@ of the one directly ahead are known when the cell enters stage 1, from the
 table entries written as those cells left stage 2.
 
 The in-flight table holds the destination, granted link and halve of each cell,
-indexed by issue order. It is sixteen entries deep. At lookup, a cell records
-which grants have already left the spine, which tells it exactly which entries
-are in flight ahead of it. An entry stays in the table after its write-back until
+indexed by issue order. It is sixteen entries deep. When its lookup reaches the
+planes (E+2), a cell records which grants have left the spine by then. Every
+later grant is in flight ahead of it, which tells it exactly which entries to
+count. An entry stays in the table after its write-back until
 every cell whose row was formed before that write-back has left rank stage 2.
 A held cell can therefore still see the link of a cell that wrote back during
 the hold.
@@ -332,7 +338,12 @@ count for its chosen link is set, so a link that is granted without a halve had
 a row count of at most 32,767. The row count misses the increments of the
 cells in flight ahead of the cell, and the cell then adds its own. The rank
 count allows 64 bytes for each of them, which is exact until the weights
-exist; the margin below allows for the largest weight.
+exist. The margin below allows for the largest weight.
+
+A cell behind one that carries a halve sends none, and its row count can exceed
+32,767. The halve of the cell ahead is applied first, so that row reaches at
+most 65,535 >> 1 = 32,767 before the increments, and the bound below holds for
+it too.
 
 The cells in flight ahead were issued earlier and had not written back when the
 row was formed. They sit in the pipeline from issue (edge E+1) to write-back
