@@ -52,7 +52,7 @@ signoff-top: signoff-plane gds-top
 
 # The convergence check comes last: it fails on finding S4 of the design review
 own-checks: four-state random-start check-slvt check-floorplan-plane check-floorplan-top check-floorplan-negative \
-    check-floorplan-negative-top check-flow-negative flat-timing
+    check-floorplan-negative-top check-flow-negative flat-timing flat-timing-negative scan-shift
 	$(MAKE) check-convergence
 
 signoff: signoff-top own-checks

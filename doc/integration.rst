@@ -87,6 +87,29 @@ obligations:
 A cell dropped after it received its sequence number leaves a gap in the numbers
 of its destination, which the receiver sees.
 
+Clock figures at the ports
+--------------------------
+
+The clock arrival at the block's port registers was read across both levels by
+``make flat-timing``, in the flat timing session of the routed top with its four
+plane copies. The port registers are those of the top's ports and those on both
+sides of every spine-plane wire. Each must lie within 44.4 ps (5% of the period,
+which is more than 30 ps) of the mean arrival at all flip-flops, the point from
+which the port budgets count. ``make flat-timing-negative`` shows that the check
+fails with the bar at 0 ps.
+
+======  ==============================  =========  =========  ===============
+Corner  Group                           Mean (ps)  Skew (ps)  Worst from mean
+======  ==============================  =========  =========  ===============
+SS      All flip-flops                  225.8      34.2       19.9
+SS      Port registers (7,738)          228.6      34.0       19.8
+FF      All flip-flops                  141.0      26.4       14.0
+FF      Port registers (7,738)          142.6      22.5       12.3
+======  ==============================  =========  =========  ===============
+
+These figures come from the frozen build of commit c1f27f0 (run
+clean-frozen-1 in the table of runs).
+
 Port budgets
 ------------
 

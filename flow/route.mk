@@ -106,15 +106,17 @@ views-routed-plane: $(PLANE_ROUTE_VIEWS)/kanoite_plane.lef $(PLANE_ROUTE_VIEWS)/
     $(PLANE_ROUTE_VIEWS)/kanoite_plane.v
 
 # Flat timing of the routed top with the four plane copies, one session for each mode and corner.
-# The inputs are not made here: a missing netlist or SPEF stops the run.
+# The inputs are not made here: a missing netlist or SPEF stops the run. The func sessions also write the
+# clock arrival at the port registers, one line for each group and corner in clock.txt.
 FLAT_DIR ?= $(TOP_BUILD)/flat
 FLAT_PLANE_NETLIST ?= $(PLANE_BUILD)/final/kanoite_plane.v
 FLAT_PLANE_SPEF ?= $(PLANE_BUILD)/final/kanoite_plane.spef
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final/kanoite_spr.v
 FLAT_TOP_SPEF ?= $(TOP_BUILD)/final/kanoite_spr.spef
-FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(ROUTE_THREADS) FLAT_OUT=$(FLAT_DIR) FLAT_SDC=constraints/kanoite_spr.sdc \
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(ROUTE_THREADS) FLAT_SDC=constraints/kanoite_spr.sdc \
     FLAT_PLANE_NETLIST=$(FLAT_PLANE_NETLIST) FLAT_PLANE_SPEF=$(FLAT_PLANE_SPEF) \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
+FLAT_CLOCK_GROUPS := all flip-flops,top inputs,top outputs,spine side,plane side,port registers,port skew
 
 .PHONY: flat-timing
 flat-timing:
@@ -123,8 +125,8 @@ flat-timing:
 	for corner in SS FF; do \
 	    for mode in func shift; do \
 	        log=$(FLAT_DIR)/$${mode}_$$corner.log; \
-	        if $(FLAT_ENV) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode $(PNR) scripts/flat_timing.tcl > $$log 2>&1 \
-	            && test -s $(FLAT_DIR)/$${mode}_$$corner.summary; then \
+	        if $(FLAT_ENV) FLAT_OUT=$(FLAT_DIR) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode $(PNR) scripts/flat_timing.tcl \
+	            > $$log 2>&1 && test -s $(FLAT_DIR)/$${mode}_$$corner.summary; then \
 	            grep -h '^flat_timing: ' $$log; \
 	        else \
 	            tail -n 5 $$log; echo "flat-timing: $$mode at $$corner failed, see $$log"; status=1; \
@@ -136,7 +138,36 @@ flat-timing:
 	test $$status = 0 && test $$sections = 44 || { echo "flat-timing: FAIL, $$sections of 44 sections reported"; exit 1; }; \
 	negative=$$(awk '$$(NF-1) < 0' $(FLAT_DIR)/summary.txt | wc -l); \
 	test $$negative = 0 || { echo "flat-timing: FAIL, $$negative of 44 sections with negative slack"; exit 1; }; \
-	echo "flat-timing: PASS, 44 sections met, see $(FLAT_DIR)/summary.txt"
+	files=$$(ls $(FLAT_DIR)/*.clock 2>/dev/null | wc -l); \
+	test $$files = 2 || { echo "flat-timing: FAIL, $$files of 2 clock files written"; exit 1; }; \
+	cat $(FLAT_DIR)/func_SS.clock $(FLAT_DIR)/func_FF.clock > $(FLAT_DIR)/clock.txt; \
+	missing=0; groups='$(FLAT_CLOCK_GROUPS)'; \
+	for corner in SS FF; do \
+	    IFS=,; for group in $$groups; do \
+	        grep -q "^func  *$$corner  *$$group " $(FLAT_DIR)/clock.txt \
+	            || { echo "flat-timing: no line for $$group at $$corner in clock.txt"; missing=$$((missing + 1)); }; \
+	    done; unset IFS; \
+	done; \
+	test $$missing = 0 || { echo "flat-timing: FAIL, $$missing clock lines missing"; exit 1; }; \
+	met=$$(grep -c 'port skew .*, 0 over$$' $(FLAT_DIR)/clock.txt); \
+	test $$met = 2 || { echo "flat-timing: FAIL, port registers over the bar"; exit 1; }; \
+	echo "flat-timing: PASS, 44 sections met, port registers within the bar, see $(FLAT_DIR)/summary.txt and clock.txt"
+
+# The clock check must fail with the bar at 0 ps: one func session at SS, in a folder of its own.
+FLAT_NEGATIVE_DIR ?= $(FLAT_DIR)_negative
+
+.PHONY: flat-timing-negative
+flat-timing-negative:
+	@rm -rf $(FLAT_NEGATIVE_DIR) && mkdir -p $(FLAT_NEGATIVE_DIR)
+	@log=$(FLAT_NEGATIVE_DIR)/func_SS.log; \
+	if $(FLAT_ENV) FLAT_OUT=$(FLAT_NEGATIVE_DIR) FLAT_CORNER=SS SIGNOFF_MODE=func FLAT_CLOCK_BAR=0 $(PNR) \
+	    scripts/flat_timing.tcl > $$log 2>&1; then \
+	    echo "flat-timing-negative: FAIL, the session passed with the bar at 0 ps, see $$log"; exit 1; \
+	fi; \
+	grep -h '^flat_timing: .*port skew' $$log; \
+	grep -h 'port registers over 0.0 ps' $$log \
+	    || { tail -n 5 $$log; echo "flat-timing-negative: FAIL, the session failed for another reason, see $$log"; exit 1; }; \
+	echo "flat-timing-negative: PASS, the clock check failed as expected"
 
 # Picture of the routed top with the routed plane in each copy and its worst setup paths
 .PHONY: picture-routed-top

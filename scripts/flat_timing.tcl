@@ -97,3 +97,120 @@ set file [open $out/$session.summary w]
 puts $file [join $summary \n]
 close $file
 puts "flat_timing: $mode at $corner, [llength $summary] sections"
+
+# Clock arrival at the port registers
+# Only the func sessions read it, because shift mode has the same tree and a looser bar. An arrival is the
+# midpoint of the early and late arrival of the rising edge at the clock pin, as sign-off takes it, and the
+# register files are no sinks of the tree.
+if {$mode eq "func"} {
+    # Read the arrival at every flip-flop
+    set arrivals [dict create]
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        foreach time [list $early $late] {
+            if {![string is double -strict $time] || abs($time) > 1e6} {
+                error "flat_timing: no clock arrival at [get_full_name $pin] ($early, $late)"
+            }
+        }
+        dict set arrivals [get_full_name $cell] [expr {($early + $late) / 2}]
+    }
+    if {![dict size $arrivals]} { error "flat_timing: no flip-flop on clk" }
+    set reference [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+    # Keep the flip-flops among the cells that a walk found
+    # Every other sequential cell on a port path must be a register file or a clock gate.
+    proc flops {cells} {
+        set found {}
+        foreach cell $cells {
+            if {[get_property $cell is_hierarchical] || ![get_property $cell is_sequential]} continue
+            if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
+            if {[get_property $cell is_clock_gate]} continue
+            set name [get_full_name $cell]
+            if {![dict exists $::arrivals $name]} {
+                error "flat_timing: $name is on a port path but no rising-edge flip-flop of clk"
+            }
+            lappend found $name
+        }
+        return [lsort -unique $found]
+    }
+
+    # Find the registers of the top ports
+    # Every walk takes -flat, because without it the walk stops at the plane pins and finds no register inside.
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports {in_* rsp_* link_*}] {
+        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
+    set groups [dict create]
+    dict set groups "top inputs" [flops [get_fanout -from $inputs -endpoints_only -flat -only_cells]]
+    dict set groups "top outputs" [flops [get_fanin -to $outputs -startpoints_only -flat -only_cells]]
+
+    # Find the registers on both sides of each spine-plane wire
+    # A plane pin with no flip-flop outside the plane meets a top port, the clock or a constant, and is passed over.
+    set spine_side {}
+    set plane_side {}
+    set wires 0
+    set passed 0
+    foreach plane $planes {
+        foreach pin [get_pins $plane/*] {
+            if {[get_property $pin direction] eq "input"} {
+                set outside [flops [get_fanin -to $pin -startpoints_only -flat -only_cells]]
+                if {![llength $outside]} { incr passed; continue }
+                set inside [flops [get_fanout -from $pin -endpoints_only -flat -only_cells]]
+            } else {
+                set outside [flops [get_fanout -from $pin -endpoints_only -flat -only_cells]]
+                if {![llength $outside]} { incr passed; continue }
+                set inside [flops [get_fanin -to $pin -startpoints_only -flat -only_cells]]
+            }
+            incr wires
+            lappend spine_side {*}$outside
+            lappend plane_side {*}$inside
+        }
+    }
+    puts "flat_timing: $wires spine-plane wires, $passed plane pins passed over"
+    dict set groups "spine side" [lsort -unique $spine_side]
+    dict set groups "plane side" [lsort -unique $plane_side]
+    dict set groups "port registers" [lsort -unique [concat {*}[dict values $groups]]]
+
+    # Report each group against the mean of every flip-flop
+    set lines {}
+    set period [get_property [get_clocks clk] period]
+    foreach {title names} [concat [list "all flip-flops" [dict keys $arrivals]] $groups] {
+        if {![llength $names]} { error "flat_timing: no register in $title" }
+        set times [lmap name $names { dict get $arrivals $name }]
+        set offsets [lmap time $times { expr {abs($time - $reference)} }]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set line [format "%-6s %-3s %-16s count %5d  min %6.1f  mean %6.1f  max %6.1f  offset %5.1f ps" \
+            $mode $corner $title [llength $names] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
+            [tcl::mathfunc::max {*}$offsets]]
+        lappend lines $line
+        puts "flat_timing: $line"
+    }
+
+    # Hold the port registers to the bar
+    # The bar is the larger of 5% of the period and 30 ps from the mean arrival at every flip-flop, as the sign-off
+    # clock check applies it at one level.
+    # FLAT_CLOCK_BAR (ps) replaces it for the negative test.
+    set bar [expr {max(0.05 * $period, 30.0)}]
+    if {[info exists ::env(FLAT_CLOCK_BAR)]} { set bar $::env(FLAT_CLOCK_BAR) }
+    set ports [dict get $groups "port registers"]
+    set times [lmap name $ports { dict get $arrivals $name }]
+    set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    set ranked [lmap name $ports time $times { list [expr {abs($time - $reference)}] $name $time }]
+    set worst [lindex [lsort -real -decreasing -index 0 $ranked] 0]
+    set over [llength [lmap time $times { if {abs($time - $reference) <= $bar} continue; set time }]]
+    set line [format "%-6s %-3s %-16s %.1f ps, worst offset %.1f ps, bar %.1f ps, %d over" \
+        $mode $corner "port skew" $skew [lindex $worst 0] $bar $over]
+    lappend lines $line
+    puts "flat_timing: $line"
+    set file [open $out/$session.clock w]
+    puts $file [join $lines \n]
+    close $file
+    if {$over} {
+        error [format "flat_timing: %d of %d port registers over %.1f ps from the mean %.1f ps, worst %s at %.1f ps" \
+            $over [llength $ports] $bar $reference [lindex $worst 1] [lindex $worst 2]]
+    }
+}
