@@ -386,11 +386,11 @@ A grant to link l adds ``64 << weight[l]`` bytes to its count (64, 128, 256 or
 
 These rules complete the change:
 
-- A write-back uses the weight that the register holds at the write-back's
-  edge (E+10). A configuration cell runs only when every earlier cell has
-  written back, and the next cell enters only after its last response, so that
-  is the weight written by every configuration cell accepted before the cell
-  and by none accepted after it. A weight write never meets a cell in flight.
+- A cell's write-back uses the weights written by every configuration cell
+  accepted before it and by none accepted after it. A configuration cell runs
+  only when every earlier cell has written back, and the next cell enters only
+  after its last response, so a weight write never meets a cell in flight, and
+  the edge at which the plane reads the weight cannot be seen at the pins.
 - The spine does not know the weights. Its rank count adds 64 bytes for each
   cell in flight ahead whatever the weight, so during a burst it undercounts a
   link of weight w by (64 << w) - 64 bytes for each such cell, at most 3,584
