@@ -13,6 +13,7 @@ include flow/route.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include scripts/scan.mk
+include scripts/ir.mk
 
 .PHONY: help ci check-lock check-function check-early check-slvt signoff signoff-plane signoff-top own-checks
 

@@ -508,6 +508,72 @@ The top gets the larger share because its straps carry the current of all four
 planes and the spine. The logic's power comes from the activity of the sustained
 workload run of the testbench.
 
+M7 straps over the planes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A plane's load reaches the top through its M6 pins, at the vias of the plane's
+M5 straps, and the cells and register files behind a pin can sit anywhere along
+it. You therefore size the M7 pitch over the planes for a pin's whole current at
+the worst place between two M7 crossings of its rail, not for where the load
+happens to sit today. The inputs are these:
+
+=========================  ==============  ==============================================
+Quantity                   Value           Source
+=========================  ==============  ==============================================
+Plane power                83.28 mW        Plane sign-off run of the clean build at c1f27f0
+Plane current per rail     119.0 mA        Plane power at the 0.70 V of the drop analysis
+Busiest M6 pin             10.54 mA        Current map of the same run (VSS, VDD 10.53 mA)
+M6 pin width               0.288 um        Plane abstract
+M6 sheet resistance        0.380 ohm/sq    ASAP7 RC settings of OpenROAD-flow-scripts
+V6 cut                     8.2 ohm         Same RC settings
+V6 cuts at a crossing      28              The grid's via array of 4 x 7 cuts
+M7 strap width             0.544 um        The top's grid
+M7 sheet resistance        0.401 ohm/sq    Same RC settings
+Top's share of the drop    14.0 mV         2.0% of 0.70 V
+=========================  ==============  ==============================================
+
+The ASAP7 technology LEF gives no resistance, so the resistances are those that
+the sign-off command applies. The plane power counts each of the ten register files
+at its Liberty power plus the 1.5 mW assumed above, 7.7 mW each. The M7 straps
+are the block's supply pins along their whole length, so their own resistance
+falls to the level above, and their width only sets the number of V6 cuts.
+
+With the current I of the busiest pin at the middle of a span of pitch p, each
+crossing takes I/2 through its 28 cuts (R_v = 0.29 ohm) and a quarter pitch of
+pin at r = 1.32 ohm/um. The drop is I (r p / 4 + R_v / 2), which stays within
+14.0 mV for p up to 3.58 um. The straps over the planes stand at 3.559 um, where
+the worst case is 13.9 mV (1.99%). At the pin ends the current has one way out.
+The plane's outermost M5 straps stand 0.35 um inside its outer edge, so a
+crossing of each rail must lie within 0.78 um of them. Seventy pitches of
+3.559 um span the outer pin ends of both columns, so the outer pair of each
+column stands on the pin ends, with 0.072 um between its straps. That leaves at
+most 0.59 um from an outermost M5 strap to a crossing of its rail. Over the
+spine, which hangs no block on the M7 straps, every third pair is kept
+(10.677 um), so the notch floor keeps its pin places.
+
+The sign-off command gives each plane copy the power of the plane's own run and
+feeds it in at one node of each M6 pin, the one nearest the plane's vertical
+centre line. It cannot show the drop of a spread load, so ``make check-ir-spread``
+stands in for that part. It solves the M7 straps, the V6 vias and the planes' M6
+pins of the routed top, fed at the block pins as the sign-off command feeds them,
+with each copy drawing the current map of the plane's own run. It then puts each
+pin's whole current at its worst via of the plane's M5 straps, and fails above
+2.0%. On the top routed at these pitches from the clean build's netlist it gave:
+
+=======================================  ========  ========
+Load on the plane pins                   VDD       VSS
+=======================================  ========  ========
+Spread as in the plane's own run         0.32%     0.32%
+Each pin's current at its worst via      1.97%     1.98%
+=======================================  ========  ========
+
+The sign-off command's drop analysis of the same top read 1.51% (VDD) and 1.46%
+(VSS), both at the spine's sequence register file, and 1.26% at the plane copies.
+
+The flow stops at the power grid if a plane's M6 pin lacks a via of its net
+within one plane pitch, or if its end vias leave the plane's outermost M5 straps
+farther from a via than the bounds above allow.
+
 Cell mix and scan
 -----------------
 

@@ -102,12 +102,14 @@ set grid_pin_layer M7
 # ends (100 router violations, all on that edge).
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 4.85}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-# The drop analysis of sign-off feeds each plane's current into its M6 pins on the plane's vertical centre line,
-# so a VSS and VDD pair on M7 straddles that line in both columns. The pitch is a fourteenth of the 153.22 um
-# between the columns' centre lines, and the offset puts a pair's middle at x 52.589. At a pitch of 10.8 the
-# nearest straps stood up to 5.4 um away along the 0.288 um M6 pins, which gave 3.6% of drop.
-set strap_m7 {width 0.544 spacing 0.544 pitch 10.944 offset 8.215}
-set plane_strap_limit 0.6
+# M7 pairs stand at plane_pitch over the plane columns and at pitch over the spine, from one origin. A plane's
+# load may sit anywhere along its 0.288 um M6 pins, and the busiest pin must still drop under 2.0% between two
+# crossings, which bounds plane_pitch at 3.59 um. Seventy plane pitches of 3.559 um span the outer pin ends of
+# both columns, so the offset puts a VSS strap on the west planes' west pin ends and a VDD strap on the east
+# planes' east pin ends. The pair keeps only the 0.072 um spacing of wide M7, so that the other rail also
+# meets the plane within 0.95 um of its outer edge. The spine keeps every third pair: at the plane pitch the
+# notch floor lost 70 of its 682 pin places, and global routing then overflowed west of the sequence macro.
+set strap_m7 {width 0.544 spacing 0.072 pitch 10.677 offset 4.272 plane_pitch 3.559}
 
 # Placement
 set tap_distance 25
