@@ -221,7 +221,7 @@ queue credits. It decides as follows.
    lower link number.
 5. ``gnt_halve`` is 1 when bit 15 of the chosen link's count in the row (not its
    rank count) is 1 and no same-destination cell in flight ahead of the cell
-   carries a halve.
+   carries a halve. A dropped cell sends ``gnt_halve`` 0.
 
 A taken link consumes one free row at once, so the next cell sees it. A queue
 row is returned when its cell's last beat has left the bank.
@@ -236,7 +236,7 @@ derive them:
   and the counts that are ranked are the row's, which lack that halve.
 - A hold at rank stage 2 does not change the rank counts of the held cell or of
   the cells behind it. Their rows were formed at their lookups, and the cells in
-  flight ahead of each are fixed at its issue. The link and halve of the cell
+  flight ahead of each are fixed at its issue edge + 1. The link and halve of the cell
   directly ahead of the held cell are kept while it holds. The held cell reads
   only the credits again.
 - Cells to other destinations, interleaved with the cell's own destination,

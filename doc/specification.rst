@@ -165,8 +165,9 @@ register at both ends. The count macro needs one cycle for the address and one
 for the data. The 16-way rank does not fit one cycle, so it is split. The stage-2
 loop runs from the live queue credits through selection and back to the credits.
 It closes in one cycle because the rank counts and their compares are formed in
-stage 1. Only the term of the cell directly ahead, which is decided in stage 2
-in the same cycle, is left for stage 2. Stage 1 therefore forms each of the 120
+stage 1. Only the term of the cell directly ahead (the cell issued just before,
+counted when it has the same destination and is in flight ahead), which is
+decided in stage 2 in the same cycle, is left for stage 2. Stage 1 therefore forms each of the 120
 compares three ways (as they are, with 64 bytes more on the first link, and with
 64 bytes more on the second) and stage 2 picks one of the three for each pair
 from the link that the cell ahead took. The grant register keeps that loop apart from the long wires
