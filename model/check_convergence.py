@@ -45,8 +45,11 @@ def gap(row, chosen):
 
 
 def run(name):
-    """True when the gap of every destination falls below one cell within LIMIT cells."""
-    print("%s: %d back-to-back cells, limit %d cells" % (name, CELLS, LIMIT), flush=True)
+    """True when the gap of every destination falls below one cell within LIMIT cells and
+    stays at or below one cell to the end."""
+    print("%s: %d back-to-back cells, pass when the gap falls below %d bytes within %d cells "
+          "and stays at or below %d bytes to the last cell"
+          % (name, CELLS, CELL_BYTES, LIMIT, CELL_BYTES), flush=True)
     c = Case("convergence_" + name, 21)
     c.reset(8)
     reach, counts, dests = STREAMS[name](c)
@@ -65,13 +68,21 @@ def run(name):
     # follow the counts write-back by write-back, in grant order
     cells = sorted((x for x in result.cells if x.kind == "data"), key=lambda x: x.decide)
     converged = {}
+    widened = {}
+    above = {dest: 0 for dest in reach}
     for number, cell in enumerate(cells, 1):
         if cell.halve or cell.link is None:
             print("%s: cell %d is halved or dropped, which the stream must avoid" % (name, number))
             return False
-        counts[cell.dest][cell.link] += CELL_BYTES
-        if gap(counts[cell.dest], reach[cell.dest]) < CELL_BYTES:
+        row = counts[cell.dest]
+        if row[cell.link] > min(row[l] for l in reach[cell.dest]):
+            above[cell.dest] += 1
+        row[cell.link] += CELL_BYTES
+        width = gap(row, reach[cell.dest])
+        if width < CELL_BYTES:
             converged.setdefault(cell.dest, number)
+        elif width > CELL_BYTES and cell.dest in converged:
+            widened.setdefault(cell.dest, (number, width))
         if number % 200 == 0:
             print("%s: gap after %d cells: %s" % (name, number, ", ".join(
                 "%d" % gap(counts[d], reach[d]) for d in reach)))
@@ -87,9 +98,15 @@ def run(name):
                   % (name, dest, read, [counts[dest][l] for l in chosen]))
             return False
         print("%s: destination %d counts %s" % (name, dest, " ".join(str(v) for v in read)))
-        if converged.get(dest, LIMIT + 1) <= LIMIT:
-            print("%s: destination %d PASS, gap below %d bytes after %d cells"
-                  % (name, dest, CELL_BYTES, converged[dest]))
+        print("%s: destination %d, %d cells took a link above the least count of its reach"
+              % (name, dest, above[dest]))
+        if dest in widened:
+            print("%s: destination %d FAIL, gap below %d bytes after %d cells, then %d bytes "
+                  "at cell %d" % (name, dest, CELL_BYTES, converged[dest], *reversed(widened[dest])))
+            passed = False
+        elif converged.get(dest, LIMIT + 1) <= LIMIT:
+            print("%s: destination %d PASS, gap below %d bytes after %d cells and at most %d after"
+                  % (name, dest, CELL_BYTES, converged[dest], CELL_BYTES))
         else:
             print("%s: destination %d FAIL, gap still %d bytes after %d cells"
                   % (name, dest, gap(read, range(len(read))), len(cells)))

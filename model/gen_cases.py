@@ -208,7 +208,7 @@ def case_rank():
     c.drain(40)
     c.read_counts(30, [5, 12])
 
-    # rounds across the wrap of the in-flight table, at both parities of its pointer
+    # the in-flight table across its wrap, at both parities of its pointer
     c.mark()
     c.set_reach(16, links(1, 6))
     c.set_reach(17, links(3, 8, 13))
@@ -229,6 +229,46 @@ def case_rank():
     c.cells([31] * 3, gap=8)
     c.drain(40)
     c.read_counts(31)
+
+    # link 14 4,096 bytes below link 3, so the tie where the rank counts meet goes to link 3
+    c.mark()
+    c.set_reach(32, links(3, 14))
+    c.set_counts(32, [4096 if l == 3 else 0 for l in range(LINKS)])
+    c.drain(8)
+    c.cells([32] * 160)
+    c.drain(64)
+    c.read_counts(32, [3, 14])
+
+    # a gap of 1,024 bytes, which the queue of link 14 takes whole
+    c.mark()
+    c.set_reach(33, links(3, 14))
+    c.set_counts(33, [1024 if l == 3 else 0 for l in range(LINKS)])
+    c.drain(8)
+    c.cells([33] * 40)
+    c.drain(40)
+    c.read_counts(33, [3, 14])
+
+    # three links, link 9 4,096 bytes above links 2 and 5
+    c.mark()
+    c.set_reach(34, links(2, 5, 9))
+    c.set_counts(34, [4096 if l == 9 else 0 for l in range(LINKS)])
+    c.drain(8)
+    c.cells([34] * 160)
+    c.drain(64)
+    c.read_counts(34, [2, 5, 9])
+
+    # two destinations on the same two links, interleaved
+    c.mark()
+    c.set_reaches({35: links(5, 12), 36: links(5, 12)})
+    c.drain(8)
+    c.cells([35, 36, 35, 35, 36, 36, 35, 36, 35, 35, 35, 36, 36, 36, 35, 36])
+    c.drain(40)
+    c.read_counts(35, [5, 12])
+    c.read_counts(36, [5, 12])
+
+    # sample 512 mixtures, because the links taken while a queue is full turn on the
+    # edge at which a freed row reaches rank stage 2, moved together with other open cycles
+    c.mixtures = 512
     c.end()
     return c
 
@@ -818,7 +858,11 @@ def replay_count_forward_write(c):
 
 
 def replay_count_forward_sample(c):
+    # Link 5 starts one cell above link 4. The last cell then finds link 4 one cell
+    # above link 5, and a row that misses the first write-back turns that into a tie.
     count_start(c)
+    c.config([wr(count_address(D, 5), 64)])
+    c.drain(8)
     c.cell(D)
     c.cell(D, gap=1)
     c.cells([D, D])
@@ -899,11 +943,53 @@ def replay_credit_last_row(c):
     c.config([rd(plane(1, 0x622)), rd(plane(1, 0x612))])
 
 
+def replay_count_halve_pair(c):
+    # the first cell halves, the second is directly behind it and must not
+    count_start(c)
+    c.set_counts(D, [0x8100] * 16)
+    c.drain(8)
+    c.cells([D, D])
+    c.drain(40)
+    c.read_counts(D, [0, 4, 5])
+
+
+def replay_count_window_edge(c):
+    # issued five edges apart: the first cell's grant leaves at the second's issue edge + 2
+    count_start(c)
+    c.cell(D)
+    c.cell(D, gap=4)
+    c.drain(40)
+    c.read_counts(D, [4, 5])
+
+
+def replay_count_held_ahead(c):
+    # Links 4 and 8 share a slot phase, so one credit each frees a row on both at
+    # one edge. The first cell takes the last row of link 4, the second holds
+    # until then and must still count the first, which has written back.
+    c.receiver(links(4, 8), "buffer", 0)
+    c.receiver(links(4, 8), "stop")
+    count_start(c, {D: links(4, 8), 130: links(4), 131: links(8)})
+    c.cells([130] * 31 + [131] * 32)
+    c.drain(16)
+    c.config([rd(plane(1, 0x620)), rd(plane(2, 0x620))])
+    c.cells([D, D])
+    c.wait(30)
+    c.stall(20)
+    c.receiver(links(4, 8), "pulses", 1)
+    c.wait(60)
+    c.receiver(links(4, 8), "pulses", 40)
+    c.drain(64)
+    c.read_counts(D, [4, 8])
+    c.receiver(links(4, 8), "resume")
+    c.receiver(links(4, 8), "buffer", 8)
+
+
 # Replays of protocol-model counterexamples are appended here as functions of a Case.
 PROTOCOL_REPLAYS = [replay_credit_edge, replay_held_halve, replay_two_links,
                     replay_count_forward_write, replay_count_forward_sample,
                     replay_count_forward_pending, replay_count_fifo_six, replay_count_skid_four,
-                    replay_count_five_ahead, replay_credit_pulse_n5, replay_credit_last_row]
+                    replay_count_five_ahead, replay_credit_pulse_n5, replay_credit_last_row,
+                    replay_count_halve_pair, replay_count_window_edge, replay_count_held_ahead]
 
 # the model fault that each replay must tell from the correct design
 FAULT_REPLAYS = {
@@ -915,6 +1001,12 @@ FAULT_REPLAYS = {
     "window_four": replay_count_five_ahead,
     "credit_late": replay_credit_pulse_n5,
     "stale_free": replay_credit_last_row,
+    "direct_term": replay_count_halve_pair,
+    "direct_halve": replay_count_halve_pair,
+    "halve_suppress": replay_count_halve_pair,
+    "freed_at_write": replay_count_held_ahead,
+    "late_window": replay_count_window_edge,
+    "ties_high": replay_count_window_edge,
 }
 
 

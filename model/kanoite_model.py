@@ -35,6 +35,12 @@ FAULTS = {
     "window_four": "a cell sees only the newest four cells in flight ahead",
     "credit_late": "a credit pulse is counted from edge 6 instead of edge 5",
     "stale_free": "rank stage 2 reads the free-row counts of one edge before",
+    "direct_term": "a cell misses the link of the cell directly ahead",
+    "direct_halve": "a cell misses the halve of the cell directly ahead",
+    "halve_suppress": "a halve is sent whatever the cells in flight ahead carry",
+    "freed_at_write": "a cell in flight ahead is forgotten once it has written back",
+    "late_window": "the cells in flight ahead are recorded one edge late",
+    "ties_high": "ties of rank counts go to the higher link",
 }
 
 
@@ -134,7 +140,7 @@ class TimingError(Exception):
 class CellState:
     __slots__ = ("id", "kind", "dest", "seed", "tag", "beats", "accept_n", "accept_e",
                  "accept_g", "load", "issue", "due", "rank1", "row", "reach", "first_try",
-                 "decide", "grant", "link", "halve", "round_start", "fate", "seq", "start_e",
+                 "decide", "grant", "link", "halve", "fate", "seq", "start_e",
                  "start_n", "ready", "deliver_n", "cmds", "offer_n")
 
     def __init__(self, number, kind, dest, seed, tag=0, beats=()):
@@ -150,7 +156,6 @@ class CellState:
         self.first_try = self.decide = self.grant = None
         self.link = None
         self.halve = False
-        self.round_start = False
         self.fate = None
         self.seq = None
         self.start_e = self.start_n = self.ready = self.deliver_n = None
@@ -222,6 +227,7 @@ class Design:
         self.fifo = deque()
         self.causes = {}
         self.last_effect = 0
+        self.previous = None
         self.current = [None] * LINKS
         self.rsp_valid = 0
 
@@ -502,30 +508,33 @@ class Design:
             return True
 
         history = self.recent.setdefault(cell.dest, deque())
-        ahead = [x for x in history if x.grant >= cell.issue + 2]
+        window = cell.issue + 2 + (self.fault == "late_window")
+        ahead = [x for x in history if x.grant >= window]
         if len(ahead) > WINDOW:
             raise AssertionError("%d cells in flight ahead at edge %d" % (len(ahead), e))
         if self.fault == "window_four":
             ahead = ahead[-4:]
-        starter = None
-        for index in range(len(ahead) - 1, -1, -1):
-            if ahead[index].round_start:
-                starter = index
-                break
-        masked = ahead[starter:] if starter is not None else ahead
-        mask = 0
-        for x in masked:
-            mask |= 1 << x.link
-        candidates = eligible & ~mask
-        cell.round_start = candidates == 0
-        if candidates == 0:
-            candidates = eligible
+        if self.fault == "freed_at_write":
+            ahead = [x for x in ahead if x.decide + 3 > e]
+
+        # rank counts, then the eligible link of the lowest
+        counted = [x for x in ahead if not (self.fault == "direct_term" and x is self.previous)]
+        rank = list(cell.row)
+        for x in counted:
+            rank[x.link] += CELL_BYTES
         best = None
         for link in range(LINKS):
-            if candidates >> link & 1 and (best is None or cell.row[link] < cell.row[best]):
+            if not eligible >> link & 1:
+                continue
+            if best is None or rank[link] < rank[best] \
+                    or (self.fault == "ties_high" and rank[link] == rank[best]):
                 best = link
         cell.link = best
-        cell.halve = bool(cell.row[best] >> 15 & 1) and not any(x.halve for x in ahead)
+
+        # a halve from the row's count, unless a cell in flight ahead carries one
+        carried = [x for x in ahead if not (self.fault == "direct_halve" and x is self.previous)]
+        suppressed = self.fault != "halve_suppress" and any(x.halve for x in carried)
+        cell.halve = bool(cell.row[best] >> 15 & 1) and not suppressed
         cell.decide = e
         cell.grant = e + 1
         cell.ready = e + 5
@@ -540,6 +549,7 @@ class Design:
         self.occupancy[best] += 1
         self.last_effect = max(self.last_effect, e + 3)
         self.rankq.popleft()
+        self.previous = cell
         return False
 
     def finish_drop(self, cell, e, reason):
@@ -550,6 +560,7 @@ class Design:
         self.writebacks.append((e + 3, cell))
         self.last_effect = max(self.last_effect, e + 3)
         self.rankq.popleft()
+        self.previous = cell
 
     def write_back(self, cell, before):
         """Grant at E+10: the FIFO head gives the row, which goes to the macro and the FIFO."""

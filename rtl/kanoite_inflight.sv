@@ -3,33 +3,33 @@
 module kanoite_inflight
   import kanoite_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_spine,
+  input  logic                  clk,
+  input  logic                  rst_spine,
   // pin reset, read by the assertions only
-  input  logic                 rst_n,
-  input  logic                 scan_en,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  input  logic                 issue,
-  input  logic [DEST_BITS-1:0] cell_dest,
-  input  logic                 grant_leave,
+  input  logic                  issue,
+  input  logic [DEST_BITS-1:0]  cell_dest,
+  input  logic                  grant_leave,
 
-  output logic                 lookup_valid,
-  output logic [15:0]          lookup_older,
-  output logic                 lookup_ahead,
+  output logic                  lookup_valid,
+  output logic [15:0]           lookup_older,
+  output logic                  lookup_ahead,
 
-  input  logic [3:0]           stage_index,
-  input  logic [15:0]          stage_older,
-  output logic [LINKS-1:0]     stage_mask,
-  output logic                 stage_halve,
+  // index of the cell entering rank stage 1, read by the assertions only
+  input  logic [3:0]            stage_index,
+  input  logic [15:0]           stage_older,
+  output logic [LINKS-1:0][2:0] stage_older_count,
+  output logic                  stage_halve,
 
-  input  logic                 select_done,
-  input  logic [3:0]           select_index,
-  input  logic                 select_taken,
-  input  logic [3:0]           select_link,
-  input  logic                 select_round,
-  input  logic                 select_halve,
+  input  logic                  select_done,
+  input  logic [3:0]            select_index,
+  input  logic                  select_taken,
+  input  logic [3:0]            select_link,
+  input  logic                  select_halve,
 
-  output logic                 quiet
+  output logic                  quiet
 );
 
   localparam int ENTRIES = 16;
@@ -41,7 +41,6 @@ module kanoite_inflight
   logic [ENTRIES-1:0][DEST_BITS-1:0]   entry_dest;
   logic [ENTRIES-1:0]                  entry_taken;
   logic [ENTRIES-1:0][3:0]             entry_link;
-  logic [ENTRIES-1:0]                  entry_round;
   logic [ENTRIES-1:0]                  entry_halve;
 
   logic [1:0]                          early_valid;
@@ -90,7 +89,6 @@ module kanoite_inflight
     logic [DEST_BITS-1:0] dest;
     logic                 taken;
     logic [3:0]           link;
-    logic                 round;
     logic                 halve;
 
     kanoite_clock_gate u_issue_gate (
@@ -114,14 +112,12 @@ module kanoite_inflight
     always_ff @(posedge select_clk) begin
       taken <= select_taken;
       link <= select_link;
-      round <= select_round;
       halve <= select_halve & select_taken;
     end
 
     assign entry_dest[k] = dest;
     assign entry_taken[k] = taken;
     assign entry_link[k] = link;
-    assign entry_round[k] = round;
     assign entry_halve[k] = halve;
   end
 
@@ -184,49 +180,18 @@ module kanoite_inflight
   assign lookup_older = ~late_older[2];
   assign lookup_ahead = late_ahead[2];
 
-  // Split the older cells at the cell directly ahead. Those below it are the
-  // newer part of a window that wraps past entry 15.
-  logic [3:0]         ahead_index;
-  logic [ENTRIES-1:0] newer_part;
+  // Count the older cells on each link. The cell directly ahead is not among
+  // them, so at most seven of the eight cells in flight ahead are counted and
+  // three bits hold the count.
   logic [ENTRIES-1:0] match;
-  logic [ENTRIES-1:0] start_newer;
-  logic [ENTRIES-1:0] start_older;
-  logic [ENTRIES-1:0] start_after;
-  logic [ENTRIES-1:0] in_round;
 
-  assign ahead_index = stage_index - 4'd1;
   assign match = stage_older & entry_taken;
 
   always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      newer_part[k] = 4'(k) < ahead_index;
-    end
-  end
-
-  assign start_newer = match & entry_round & newer_part;
-  assign start_older = match & entry_round & ~newer_part;
-
-  // find a round start after each cell
-  always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      logic [ENTRIES-1:0] above;
-      above = ~((ENTRIES'(1) << (k + 1)) - ENTRIES'(1));
-      if (newer_part[k]) begin
-        start_after[k] = |(start_newer & above);
-      end else begin
-        start_after[k] = |(start_older & above) | |start_newer;
-      end
-    end
-  end
-
-  assign in_round = match & ~start_after;
-
-  // collect the links of the current round and any halve in flight
-  always_comb begin
-    stage_mask = '0;
-    for (int k = 0; k < ENTRIES; k++) begin
-      for (int l = 0; l < LINKS; l++) begin
-        stage_mask[l] = stage_mask[l] | (in_round[k] & (entry_link[k] == 4'(l)));
+    for (int l = 0; l < LINKS; l++) begin
+      stage_older_count[l] = '0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        stage_older_count[l] = stage_older_count[l] + 3'(match[k] & (entry_link[k] == 4'(l)));
       end
     end
   end

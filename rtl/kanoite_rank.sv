@@ -20,7 +20,7 @@ module kanoite_rank
 
   output logic [3:0]                 stage_index,
   output logic [15:0]                stage_older,
-  input  logic [LINKS-1:0]           stage_mask,
+  input  logic [LINKS-1:0][2:0]      stage_older_count,
   input  logic                       stage_halve,
   output logic [15:0]                stage_number,
 
@@ -33,7 +33,6 @@ module kanoite_rank
   output logic [3:0]                 select_index,
   output logic                       select_taken,
   output logic [3:0]                 select_link,
-  output logic                       select_round,
   output logic                       select_halve,
   output logic                       drop_reach,
   output logic                       drop_hold,
@@ -51,19 +50,18 @@ module kanoite_rank
   localparam int PAIRS = LINKS * (LINKS - 1) / 2;
   localparam int SKID = 5;
 
-  // Bit pair_index(i, j) of the beats vector, for i < j, is 1 when link i
-  // ranks before link j: a lower count, or an equal count and a lower number.
+  // Bit pair_index(i, j) of ranked, for i < j, is 1 when link i ranks before
+  // link j: a lower rank count, or an equal one and a lower number.
   function automatic int pair_index(int i, int j);
     return i * (2 * LINKS - 1 - i) / 2 + j - i - 1;
   endfunction
 
   typedef struct packed {
-    logic [PAIRS-1:0] beats;
-    logic [LINKS-1:0] high;
-    logic [LINKS-1:0] reach;
-    logic [15:0]      number;
-    logic [15:0]      older;
-    logic             ahead;
+    logic [LINKS-1:0][15:0] count;
+    logic [LINKS-1:0]       reach;
+    logic [15:0]            number;
+    logic [15:0]            older;
+    logic                   ahead;
   } row_t;
 
   // register the rows and reach of the four planes, E+5
@@ -75,19 +73,11 @@ module kanoite_rank
     reach_q <= lkp_reach;
   end
 
-  // rank every pair of links
-  logic [LINKS-1:0][15:0] count;
-  row_t                   fresh;
+  // gather the row of the sixteen links
+  row_t fresh;
 
   for (genvar l = 0; l < LINKS; l++) begin : gen_count
-    assign count[l] = counts_q[l / PLANE_LINKS][16 * (l % PLANE_LINKS) +: 16];
-    assign fresh.high[l] = count[l][15];
-  end
-
-  for (genvar i = 0; i < LINKS; i++) begin : gen_rank
-    for (genvar j = i + 1; j < LINKS; j++) begin : gen_pair
-      assign fresh.beats[pair_index(i, j)] = count[i] <= count[j];
-    end
+    assign fresh.count[l] = counts_q[l / PLANE_LINKS][16 * (l % PLANE_LINKS) +: 16];
   end
 
   assign fresh.reach = reach_q;
@@ -97,20 +87,23 @@ module kanoite_rank
 
   // Row skid. During a hold the row already registered at E+5 and the four
   // lookups still in flight land here, so it holds five. A row is kept as its
-  // pairwise ranks, which are shorter than the counts, and held inverted for
-  // the inverted flip-flop output, as in the delay line.
+  // counts, because the links of its older cells are known only when it
+  // enters stage 1, and held inverted for the inverted flip-flop output, as in
+  // the delay line.
   logic                        advance;
   logic [SKID-1:0]             skid_clk;
   row_t [SKID-1:0]             skid;
   logic [2:0]                  skid_count;
-  logic [2:0]                  skid_head;
+  logic [2:0]                  skid_count_next;
+  logic [SKID-1:0]             skid_head;
+  logic [SKID-1:0]             skid_head_next;
   logic [2:0]                  skid_tail;
   logic                        skid_empty;
+  logic [SKID:0]               source_select;
   logic                        skid_push;
   logic                        skid_pop;
   row_t                        source;
 
-  assign skid_empty = skid_count == 3'd0;
   assign skid_pop = advance & line_valid & ~skid_empty;
   assign skid_push = lookup_valid & ~(advance & line_valid & skid_empty);
 
@@ -131,28 +124,39 @@ module kanoite_rank
     assign skid[e] = ~entry_inverted;
   end
 
+  // The source of stage 1 is registered one-hot, with bit e for skid entry e
+  // and the top bit for the fresh row, so the select of the wide row mux
+  // below comes straight from flip-flops.
+  assign skid_count_next = skid_count + 3'(skid_push) - 3'(skid_pop);
+  assign skid_head_next = skid_pop ? {skid_head[SKID-2:0], skid_head[SKID-1]} : skid_head;
+
   always_ff @(posedge clk) begin
     if (rst_spine) begin
       skid_count <= '0;
-      skid_head <= '0;
+      skid_head <= SKID'(1);
       skid_tail <= '0;
+      source_select <= {1'b1, SKID'(0)};
     end else begin
-      skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
-      if (skid_pop) begin
-        skid_head <= skid_head == 3'(SKID - 1) ? 3'd0 : skid_head + 3'd1;
-      end
+      skid_count <= skid_count_next;
+      skid_head <= skid_head_next;
       if (skid_push) begin
         skid_tail <= skid_tail == 3'(SKID - 1) ? 3'd0 : skid_tail + 3'd1;
+      end
+      if (skid_count_next == 3'd0) begin
+        source_select <= {1'b1, SKID'(0)};
+      end else begin
+        source_select <= {1'b0, skid_head_next};
       end
     end
   end
 
+  assign skid_empty = source_select[SKID];
+
+  // take the skid head, or the fresh row when the skid is empty
   always_comb begin
-    source = fresh;
+    source = fresh & {$bits(row_t){source_select[SKID]}};
     for (int e = 0; e < SKID; e++) begin
-      if (!skid_empty && skid_head == 3'(e)) begin
-        source = skid[e];
-      end
+      source = source | (skid[e] & {$bits(row_t){source_select[e]}});
     end
   end
 
@@ -173,14 +177,44 @@ module kanoite_rank
 
   assert property (@(posedge clk) disable iff (!rst_n || rst_spine) !(skid_push && !skid_pop && skid_count == 3'(SKID)));
   assert property (@(posedge clk) disable iff (!rst_n || rst_spine) !(advance && line_valid && skid_empty && !lookup_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || rst_spine) source_select == (skid_count == 3'd0 ? {1'b1, SKID'(0)} : {1'b0, skid_head}));
+  assert property (@(posedge clk) disable iff (!rst_n || rst_spine) advance && line_valid |-> $countones(source.older) <= 7);
+
+  // Rank every pair three ways for the cell directly ahead: as it is, with
+  // 64 bytes more on link i and with 64 bytes more on link j. The rank counts
+  // differ by d + 64 * (k[j] - k[i]), with d the difference of the counts and
+  // k the older cells on each link, so only d / 64 matters. As k is at most
+  // 7, a d / 64 outside -8 to 7 decides by its sign alone and a 5-bit sum
+  // decides inside, which keeps the subtract off the path from the table.
+  // The three results nest, so a pair keeps how many of them link i wins.
+  logic [PAIRS-1:0][1:0] order;
+
+  for (genvar i = 0; i < LINKS; i++) begin : gen_rank
+    for (genvar j = i + 1; j < LINKS; j++) begin : gen_pair
+      logic [16:6] difference;
+      logic        near;
+      logic [4:0]  steps;
+
+      assign difference = 11'(({1'b0, source.count[j]} - {1'b0, source.count[i]}) >> 6);
+      assign near = &difference[16:9] | ~|difference[16:9];
+      assign steps = {difference[9], difference[9:6]} + {2'd0, stage_older_count[j]} - {2'd0, stage_older_count[i]};
+
+      always_comb begin
+        if (near) begin
+          order[pair_index(i, j)] = 2'($signed(steps) >= 5'sd1) + 2'($signed(steps) >= 5'sd0) + 2'($signed(steps) >= -5'sd1);
+        end else begin
+          order[pair_index(i, j)] = {2{~difference[16]}};
+        end
+      end
+    end
+  end
 
   // register rank stage 1, E+6
   logic                        stage_clk;
   logic                        stage_valid;
-  logic [PAIRS-1:0]            stage_beats;
+  logic [PAIRS-1:0][1:0]       stage_order;
   logic [LINKS-1:0]            stage_high;
   logic [LINKS-1:0]            stage_reach;
-  logic [LINKS-1:0]            stage_older_mask;
   logic                        stage_older_halve;
   logic                        stage_ahead;
   logic [3:0]                  stage_cell;
@@ -193,10 +227,11 @@ module kanoite_rank
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_beats <= source.beats;
-    stage_high <= source.high;
+    stage_order <= order;
+    for (int l = 0; l < LINKS; l++) begin
+      stage_high[l] <= source.count[l][15];
+    end
     stage_reach <= source.reach;
-    stage_older_mask <= stage_mask;
     stage_older_halve <= stage_halve;
     stage_ahead <= source.ahead;
     stage_cell <= entering;
@@ -213,15 +248,12 @@ module kanoite_rank
   // keep the last cell out of stage 2, the one directly ahead of the next
   logic                        last_taken;
   logic [LINKS-1:0]            last_link;
-  logic                        last_round;
   logic                        last_halve;
 
-  // mask, find the eligible links and select in rank stage 2
+  // add the cell directly ahead, find the eligible links and select in stage 2
+  logic [LINKS-1:0]            ahead_link;
+  logic [PAIRS-1:0]            ranked;
   logic [LINKS-1:0]            eligible;
-  logic [LINKS-1:0]            mask;
-  logic [LINKS-1:0]            preferred;
-  logic                        new_round;
-  logic [LINKS-1:0]            candidate;
   logic [LINKS-1:0]            win;
   logic                        selected;
   logic                        reach_none;
@@ -231,26 +263,32 @@ module kanoite_rank
   logic                        leave;
   logic [15:0]                 hold_count;
 
-  always_comb begin
-    mask = stage_older_mask;
-    if (stage_ahead & last_taken) begin
-      mask = last_round ? last_link : (stage_older_mask | last_link);
+  assign ahead_link = last_link & {LINKS{stage_ahead & last_taken}};
+
+  for (genvar i = 0; i < LINKS; i++) begin : gen_pick
+    for (genvar j = i + 1; j < LINKS; j++) begin : gen_pair
+      always_comb begin
+        ranked[pair_index(i, j)] = stage_order[pair_index(i, j)] >= 2'd2;
+        if (ahead_link[i]) begin
+          ranked[pair_index(i, j)] = stage_order[pair_index(i, j)] == 2'd3;
+        end
+        if (ahead_link[j]) begin
+          ranked[pair_index(i, j)] = stage_order[pair_index(i, j)] != 2'd0;
+        end
+      end
     end
   end
 
   assign eligible = stage_reach & free;
-  assign preferred = eligible & ~mask;
-  assign new_round = ~|preferred;
-  assign candidate = new_round ? eligible : preferred;
 
   always_comb begin
     for (int i = 0; i < LINKS; i++) begin
-      win[i] = candidate[i];
+      win[i] = eligible[i];
       for (int j = 0; j < LINKS; j++) begin
         if (j > i) begin
-          win[i] = win[i] & (~candidate[j] | stage_beats[pair_index(i, j)]);
+          win[i] = win[i] & (~eligible[j] | ranked[pair_index(i, j)]);
         end else if (j < i) begin
-          win[i] = win[i] & (~candidate[j] | ~stage_beats[pair_index(j, i)]);
+          win[i] = win[i] & (~eligible[j] | ~ranked[pair_index(j, i)]);
         end
       end
     end
@@ -291,19 +329,16 @@ module kanoite_rank
   assign select_index = stage_cell;
   assign select_taken = selected;
   assign select_link = link;
-  assign select_round = new_round & selected;
   assign select_halve = halve & selected;
 
   always_ff @(posedge clk) begin
     if (rst_spine) begin
       last_taken <= 1'b0;
       last_link <= '0;
-      last_round <= 1'b0;
       last_halve <= 1'b0;
     end else if (leave) begin
       last_taken <= selected;
       last_link <= win;
-      last_round <= new_round & selected;
       last_halve <= halve & selected;
     end
   end

@@ -113,44 +113,42 @@ module kanoite_spine
   );
 
   // track the cells in flight
-  logic             grant_leave;
-  logic             lookup_valid;
-  logic [15:0]      lookup_older;
-  logic             lookup_ahead;
-  logic [3:0]       stage_index;
-  logic [15:0]      stage_older;
-  logic [LINKS-1:0] stage_mask;
-  logic             stage_halve;
-  logic             select_done;
-  logic [3:0]       select_index;
-  logic             select_taken;
-  logic [3:0]       select_link;
-  logic             select_round;
-  logic             select_halve;
-  logic             quiet;
+  logic                  grant_leave;
+  logic                  lookup_valid;
+  logic [15:0]           lookup_older;
+  logic                  lookup_ahead;
+  logic [3:0]            stage_index;
+  logic [15:0]           stage_older;
+  logic [LINKS-1:0][2:0] stage_older_count;
+  logic                  stage_halve;
+  logic                  select_done;
+  logic [3:0]            select_index;
+  logic                  select_taken;
+  logic [3:0]            select_link;
+  logic                  select_halve;
+  logic                  quiet;
 
   kanoite_inflight u_inflight (
-    .clk          (clk),
-    .rst_spine    (rst_spine),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .issue        (issue),
-    .cell_dest    (cell_dest),
-    .grant_leave  (grant_leave),
-    .lookup_valid (lookup_valid),
-    .lookup_older (lookup_older),
-    .lookup_ahead (lookup_ahead),
-    .stage_index  (stage_index),
-    .stage_older  (stage_older),
-    .stage_mask   (stage_mask),
-    .stage_halve  (stage_halve),
-    .select_done  (select_done),
-    .select_index (select_index),
-    .select_taken (select_taken),
-    .select_link  (select_link),
-    .select_round (select_round),
-    .select_halve (select_halve),
-    .quiet        (quiet)
+    .clk               (clk),
+    .rst_spine         (rst_spine),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .issue             (issue),
+    .cell_dest         (cell_dest),
+    .grant_leave       (grant_leave),
+    .lookup_valid      (lookup_valid),
+    .lookup_older      (lookup_older),
+    .lookup_ahead      (lookup_ahead),
+    .stage_index       (stage_index),
+    .stage_older       (stage_older),
+    .stage_older_count (stage_older_count),
+    .stage_halve       (stage_halve),
+    .select_done       (select_done),
+    .select_index      (select_index),
+    .select_taken      (select_taken),
+    .select_link       (select_link),
+    .select_halve      (select_halve),
+    .quiet             (quiet)
   );
 
   // rank and select the links
@@ -165,41 +163,40 @@ module kanoite_spine
   logic [1:0]       grant_plane;
 
   kanoite_rank u_rank (
-    .clk           (clk),
-    .rst_spine     (rst_spine),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .lkp_counts    (lkp_counts),
-    .lkp_reach     (lkp_reach),
-    .lookup_valid  (lookup_valid),
-    .lookup_older  (lookup_older),
-    .lookup_ahead  (lookup_ahead),
-    .lookup_number (lookup_number),
-    .line_valid    (line_valid),
-    .stage_index   (stage_index),
-    .stage_older   (stage_older),
-    .stage_mask    (stage_mask),
-    .stage_halve   (stage_halve),
-    .stage_number  (stage_number),
-    .free          (free),
-    .take          (take),
-    .hold_limit    (hold_limit),
-    .stall         (stall),
-    .select_done   (select_done),
-    .select_index  (select_index),
-    .select_taken  (select_taken),
-    .select_link   (select_link),
-    .select_round  (select_round),
-    .select_halve  (select_halve),
-    .drop_reach    (drop_reach),
-    .drop_hold     (drop_hold),
-    .grant_leave   (grant_leave),
-    .grant_hit     (grant_hit),
-    .grant_plane   (grant_plane),
-    .gnt_valid     (gnt_valid),
-    .gnt_hit       (gnt_hit),
-    .gnt_link      (gnt_link),
-    .gnt_halve     (gnt_halve)
+    .clk               (clk),
+    .rst_spine         (rst_spine),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .lkp_counts        (lkp_counts),
+    .lkp_reach         (lkp_reach),
+    .lookup_valid      (lookup_valid),
+    .lookup_older      (lookup_older),
+    .lookup_ahead      (lookup_ahead),
+    .lookup_number     (lookup_number),
+    .line_valid        (line_valid),
+    .stage_index       (stage_index),
+    .stage_older       (stage_older),
+    .stage_older_count (stage_older_count),
+    .stage_halve       (stage_halve),
+    .stage_number      (stage_number),
+    .free              (free),
+    .take              (take),
+    .hold_limit        (hold_limit),
+    .stall             (stall),
+    .select_done       (select_done),
+    .select_index      (select_index),
+    .select_taken      (select_taken),
+    .select_link       (select_link),
+    .select_halve      (select_halve),
+    .drop_reach        (drop_reach),
+    .drop_hold         (drop_hold),
+    .grant_leave       (grant_leave),
+    .grant_hit         (grant_hit),
+    .grant_plane       (grant_plane),
+    .gnt_valid         (gnt_valid),
+    .gnt_hit           (gnt_hit),
+    .gnt_link          (gnt_link),
+    .gnt_halve         (gnt_halve)
   );
 
   // carry the cells to the grant

@@ -1,38 +1,56 @@
--- Count pipeline of one plane
---
--- Scaled down: two destinations in one macro, two links, counts of 0 to 15
--- with a step of 1 for 64 bytes and bit 3 standing for bit 15, CELLS cells in
--- all. The reset walk, the register access and the ranking's mask are left
--- out, and the link of a grant is a free choice.
+-- Count pipeline and link ranking
 
+-- One step stands for 64 bytes and TOP for bit 15 of a count
 const
   CELLS: 5;
   DESTS: 2;
   LINKS: 2;
   COUNT_MAX: 15;
+  RANK_MAX: 31;
   TOP: 8;
   STEP: 1;
   START: 7;
   DEPTH: 6;
   SKID: 4;
   AHEAD: 5;
+  TABLE: 16;
 
-  -- set to false by run.sh for the negative tests
+  -- offers at rank stage 2 above the masks of eligible links
+  OTHER_PLANE: 1 << LINKS;
+  OTHER_HALVE: (1 << LINKS) + 1;
+
+  -- Changed by run.sh for the must-fail runs. DIRECT_STAGE is the rank stage
+  -- that adds the term of the cell directly ahead, 0 for none.
   FORWARD_WRITE: true;
   FORWARD_SAVED: true;
   FORWARD_FIFO: true;
+  DIRECT_STAGE: 2;
+  DIRECT_HALVE: true;
+  HALVE_SUPPRESS: true;
+  KEEP_AFTER_WRITE: true;
+  WINDOW_LATE: false;
+  TIE_LOW: true;
+  HOLD_ON_SKID: false;
 
 type
   cell_t: 0..CELLS-1;
   tally_t: 0..CELLS;
   dest_t: 0..DESTS-1;
   link_t: 0..LINKS-1;
+  taken_t: 0..LINKS;  -- LINKS for no link of this plane
   count_t: 0..COUNT_MAX;
+  rank_t: 0..RANK_MAX;
   wide_t: 0..2*COUNT_MAX;
   row_t: array [link_t] of count_t;
+  ranks_t: array [link_t] of rank_t;
+  way_t: 0..2;
+  compare_t: array [link_t] of array [link_t] of array [way_t] of boolean;
+  slot_t: 0..TABLE-1;
+  offer_t: 0..OTHER_HALVE;
   fill_t: 0..DEPTH;
   skid_fill_t: 0..SKID;
   progress_t: 0..10*CELLS;
+  cells_t: array [cell_t] of boolean;
 
   lookup_t: record
     valid: boolean;
@@ -50,6 +68,15 @@ type
     valid: boolean;
     cell: cell_t;
     data: row_t;
+  end;
+
+  stage_t: record
+    valid: boolean;
+    cell: cell_t;
+    data: row_t;
+    rank: ranks_t;
+    below: compare_t;
+    halve: boolean;
   end;
 
   grant_t: record
@@ -71,15 +98,27 @@ type
     data: row_t;
   end;
 
+  flight_t: record
+    live: boolean;
+    cell: cell_t;
+    dest: dest_t;
+    decided: boolean;
+    link: taken_t;
+    halve: boolean;
+    written: boolean;
+    until: tally_t;
+  end;
+
 var
   -- spine
   issue: lookup_t;
   rank_row: row_reg_t;
-  rank_one: row_reg_t;
+  rank_one: stage_t;
   skid: array [0..SKID-1] of entry_t;
   skid_fill: skid_fill_t;
   rank_two: grant_t;
   grant_out: grant_t;
+  table: array [slot_t] of flight_t;
 
   -- plane
   lookup: lookup_t;
@@ -99,22 +138,28 @@ var
   done: tally_t;
   dest: array [cell_t] of dest_t;
   ahead_from: array [cell_t] of tally_t;
-  last_halve: array [dest_t] of cell_t;
+  older: array [cell_t] of cells_t;
+  took: array [cell_t] of taken_t;
+  halved: array [cell_t] of boolean;
   golden: array [dest_t] of row_t;
   expected: array [cell_t] of row_t;
+  reference: array [cell_t] of ranks_t;
+  halve_ahead: array [cell_t] of boolean;
 
-function apply_grant(old: row_t; hit: boolean; link: link_t; halve: boolean): row_t;
+function apply_grant(old: row_t; g: grant_t): row_t;
 var
   next: row_t;
   sum: wide_t;
 begin
   for l: link_t do
     sum := old[l];
-    if halve then
+    if g.halve then
       sum := sum / 2;
     end;
-    if hit & link = l then
-      sum := sum + STEP;
+    if g.hit then
+      if g.link = l then
+        sum := sum + STEP;
+      end;
     end;
     assert sum <= COUNT_MAX "count overflow";
     next[l] := sum;
@@ -122,12 +167,37 @@ begin
   return next;
 end;
 
-function halve_ahead(cell: cell_t): boolean;
+function open(offer: offer_t; l: link_t): boolean;
 begin
-  if isundefined(last_halve[dest[cell]]) then
-    return false;
+  return offer < OTHER_PLANE & ((offer >> l) % 2) = 1;
+end;
+
+function same_counts(counts: row_t; ranks: ranks_t): boolean;
+begin
+  for l: link_t do
+    if counts[l] != ranks[l] then
+      return false;
+    end;
   end;
-  return last_halve[dest[cell]] >= ahead_from[cell];
+  return true;
+end;
+
+-- the eligible link of lowest rank count, ties to the lower link
+function lowest(ranks: ranks_t; offer: offer_t): taken_t;
+var
+  best: taken_t;
+begin
+  best := LINKS;
+  for l: link_t do
+    if open(offer, l) then
+      if best = LINKS then
+        best := l;
+      elsif ranks[l] < ranks[best] then
+        best := l;
+      end;
+    end;
+  end;
+  return best;
 end;
 
 -- sum of the stages reached by the cells, 10 for a cell that wrote back
@@ -143,6 +213,52 @@ begin
   return sum;
 end;
 
+function entry_ready(cell: cell_t): boolean;
+begin
+  return table[cell % TABLE].live & table[cell % TABLE].cell = cell & table[cell % TABLE].decided;
+end;
+
+function reads_written(cell: cell_t; low: cell_t; high: cell_t): boolean;
+begin
+  for x: cell_t do
+    if x >= low & x <= high & older[cell][x] then
+      if table[x % TABLE].live & table[x % TABLE].cell = x then
+        if table[x % TABLE].written then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function direct_link_term(): boolean;
+begin
+  if !rank_one.valid | rank_one.cell = 0 then
+    return false;
+  end;
+  if !older[rank_one.cell][rank_one.cell - 1] then
+    return false;
+  end;
+  return entry_ready(rank_one.cell - 1) & table[(rank_one.cell - 1) % TABLE].link < LINKS;
+end;
+
+function halve_withheld(): boolean;
+begin
+  if !rank_one.valid then
+    return false;
+  end;
+  if !halve_ahead[rank_one.cell] then
+    return false;
+  end;
+  return exists l: link_t do rank_one.data[l] >= TOP end;
+end;
+
+function holds(offer: offer_t): boolean;
+begin
+  return rank_one.valid & (offer = 0 | (HOLD_ON_SKID & skid_fill > 0));
+end;
+
 procedure clear_lookup(var r: lookup_t);
 begin
   r.valid := false;
@@ -156,6 +272,16 @@ begin
   undefine r.data;
 end;
 
+procedure clear_stage(var r: stage_t);
+begin
+  r.valid := false;
+  undefine r.cell;
+  undefine r.data;
+  undefine r.rank;
+  undefine r.below;
+  undefine r.halve;
+end;
+
 procedure clear_grant(var r: grant_t);
 begin
   r.valid := false;
@@ -165,15 +291,30 @@ begin
   undefine r.halve;
 end;
 
+procedure clear_entry(var e: flight_t);
+begin
+  e.live := false;
+  undefine e.cell;
+  undefine e.dest;
+  undefine e.decided;
+  undefine e.link;
+  undefine e.halve;
+  undefine e.written;
+  undefine e.until;
+end;
+
 startstate "after the reset walk"
 begin
   clear_lookup(issue);
   clear_row(rank_row);
-  clear_row(rank_one);
+  clear_stage(rank_one);
   undefine skid;
   skid_fill := 0;
   clear_grant(rank_two);
   clear_grant(grant_out);
+  for s: slot_t do
+    clear_entry(table[s]);
+  end;
 
   clear_lookup(lookup);
   read.valid := false;
@@ -194,9 +335,13 @@ begin
   granted := 0;
   done := 0;
   undefine dest;
-  undefine last_halve;
   undefine ahead_from;
+  undefine older;
+  undefine took;
+  undefine halved;
   undefine expected;
+  undefine reference;
+  undefine halve_ahead;
   for d: dest_t do
     for l: link_t do
       macro[d][l] := START;
@@ -205,31 +350,83 @@ begin
   end;
 end;
 
--- One rule is one clock edge. arrive = DESTS issues nothing, stall holds the
--- cell at rank stage 2, choice picks link l (l < LINKS), another plane
--- (LINKS) or another plane with a halve (LINKS + 1). Registers are updated
--- in place from the output end back, so each reads its source before the
+-- One rule is one clock edge. arrive = DESTS issues nothing. offer is what
+-- rank stage 2 finds: 0 holds, 1 to OTHER_PLANE - 1 is the mask of eligible
+-- links of this plane, OTHER_PLANE drops the cell or sends it to another
+-- plane, OTHER_HALVE sends it to another plane with a halve. Registers are
+-- updated from the output end back, so each reads its source before the
 -- source changes.
 ruleset arrive: 0..DESTS do
-ruleset stall: boolean do
-ruleset choice: 0..LINKS+1 do
+ruleset offer: offer_t do
 rule "clock edge"
-  (arrive = DESTS | (issued < CELLS & !stall)) &
-  (!stall | rank_one.valid) &
-  ((rank_one.valid & !stall) | choice = 0)
+  (rank_one.valid | offer = 1) &
+  (arrive = DESTS | (issued < CELLS & !holds(offer)))
 ==>
 var
+  hold: boolean;
   write_enable: boolean;
   write_dest: dest_t;
   write_data: row_t;
   formed_row: row_t;
-  fill: 0..DEPTH;
+  entering: stage_t;
+  ranks: ranks_t;
+  first: tally_t;
+  direct: boolean;
+  direct_link: taken_t;
+  direct_halve: boolean;
+  way: way_t;
+  wins: boolean;
+  choice: taken_t;
   cell: cell_t;
   halve: boolean;
-  oldest: tally_t;
   before: progress_t;
 begin
   before := progress();
+  hold := holds(offer);
+
+  -- rank stage 1 on the table as it stands before the edge
+  clear_stage(entering);
+  if rank_row.valid & !hold then
+    cell := rank_row.cell;
+    entering.valid := true;
+    entering.cell := cell;
+    entering.data := rank_row.data;
+    entering.halve := false;
+    for l: link_t do
+      ranks[l] := rank_row.data[l];
+    end;
+    for x: cell_t do
+      if x + 1 < cell | (DIRECT_STAGE = 1 & x < cell) then
+        if older[cell][x] then
+          assert entry_ready(x) "in-flight entry missing at rank stage 1";
+          choice := table[x % TABLE].link;
+          if choice < LINKS then
+            ranks[choice] := ranks[choice] + STEP;
+          end;
+          if table[x % TABLE].halve then
+            entering.halve := true;
+          end;
+        end;
+      end;
+    end;
+    entering.rank := ranks;
+
+    -- compare each pair three ways: as is, a step more on a, a step more on b
+    for a: link_t do
+      for b: link_t do
+        for w: way_t do
+          entering.below[a][b][w] := false;
+          if a < b then
+            if TIE_LOW then
+              entering.below[a][b][w] := ranks[a] + (w = 1 ? STEP : 0) <= ranks[b] + (w = 2 ? STEP : 0);
+            else
+              entering.below[a][b][w] := ranks[a] + (w = 1 ? STEP : 0) < ranks[b] + (w = 2 ? STEP : 0);
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
 
   -- form the new row from the FIFO head
   write_enable := false;
@@ -239,9 +436,19 @@ begin
     assert cell = grant.cell "pop does not match the push";
     assert fifo[0].data = golden[dest[cell]] "head row is not the golden row";
     assert fifo[0].data = expected[cell] "spine row plus the write-backs ahead is not the head row";
-    write_data := apply_grant(fifo[0].data, grant.hit, grant.link, grant.halve);
+    if !halve_ahead[cell] then
+      assert same_counts(fifo[0].data, reference[cell]) "rank count differs from the count after the write-backs ahead";
+    end;
+    if grant.hit & grant.halve then
+      assert fifo[0].data[grant.link] >= TOP "row halved twice for one crossing";
+    end;
+    write_data := apply_grant(fifo[0].data, grant);
     write_dest := dest[cell];
     write_enable := grant.hit | grant.halve;
+
+    -- keep the entry for the cells whose rows miss this write-back
+    table[cell % TABLE].written := true;
+    table[cell % TABLE].until := formed;
   end;
 
   -- row register input with the two-level forward
@@ -286,15 +493,20 @@ begin
   -- golden write-back, in grant order
   if grant.valid then
     cell := grant.cell;
-    golden[dest[cell]] := apply_grant(golden[dest[cell]], grant.hit, grant.link, grant.halve);
+    golden[dest[cell]] := apply_grant(golden[dest[cell]], grant);
     for y: cell_t do
       if y > cell & y < formed then
         if dest[y] = dest[cell] & ahead_from[y] <= cell then
-          expected[y] := apply_grant(expected[y], grant.hit, grant.link, grant.halve);
+          expected[y] := apply_grant(expected[y], grant);
         end;
       end;
     end;
     undefine expected[cell];
+    undefine reference[cell];
+    undefine halve_ahead[cell];
+    undefine older[cell];
+    undefine took[cell];
+    undefine halved[cell];
     undefine dest[cell];
     undefine ahead_from[cell];
     done := done + 1;
@@ -308,23 +520,83 @@ begin
     granted := granted + 1;
   end;
 
-  -- rank stage 2
-  if rank_one.valid & !stall then
+  -- rank stage 2, which reads the entry of the cell directly ahead in every
+  -- cycle, held or not
+  if rank_one.valid then
     cell := rank_one.cell;
+    direct := false;
+    if cell > 0 then
+      direct := DIRECT_STAGE = 2 & older[cell][cell - 1];
+    end;
+    direct_link := LINKS;
+    direct_halve := false;
+    if direct then
+      assert entry_ready(cell - 1) "in-flight entry missing at rank stage 2";
+      direct_link := table[(cell - 1) % TABLE].link;
+      direct_halve := DIRECT_HALVE & table[(cell - 1) % TABLE].halve;
+    end;
+    for l: link_t do
+      ranks[l] := rank_one.rank[l] + (direct_link = l ? STEP : 0);
+    end;
+    assert ranks = reference[cell] "rank count differs from the row plus the cells in flight ahead";
+    assert (rank_one.halve | direct_halve) = halve_ahead[cell] "halve in flight ahead missed at rank stage 2";
+  end;
+  if rank_one.valid & !hold then
     rank_two.valid := true;
     rank_two.cell := cell;
-    if choice < LINKS then
+    if offer < OTHER_PLANE then
+      choice := LINKS;
+      for l: link_t do
+        if open(offer, l) then
+          wins := true;
+          for m: link_t do
+            if m != l & open(offer, m) then
+              if l < m then
+                way := (direct_link = l ? 1 : (direct_link = m ? 2 : 0));
+                wins := wins & rank_one.below[l][m][way];
+              else
+                way := (direct_link = m ? 1 : (direct_link = l ? 2 : 0));
+                wins := wins & !rank_one.below[m][l][way];
+              end;
+            end;
+          end;
+          if wins then
+            choice := l;
+          end;
+        end;
+      end;
+      assert choice = lowest(reference[cell], offer) "link is not the lowest rank count";
+      halve := rank_one.data[choice] >= TOP;
       rank_two.hit := true;
       rank_two.link := choice;
-      halve := (rank_one.data[choice] >= TOP) & !halve_ahead(cell);
     else
+      choice := LINKS;
+      halve := offer = OTHER_HALVE;
       rank_two.hit := false;
-      rank_two.link := 0;
-      halve := (choice = LINKS + 1) & !halve_ahead(cell);
+      undefine rank_two.link;
+    end;
+    if HALVE_SUPPRESS & (rank_one.halve | direct_halve) then
+      halve := false;
     end;
     rank_two.halve := halve;
-    if halve then
-      last_halve[dest[cell]] := cell;
+
+    -- write the decision into the table and the cells behind
+    table[cell % TABLE].decided := true;
+    table[cell % TABLE].link := choice;
+    table[cell % TABLE].halve := halve;
+    took[cell] := choice;
+    halved[cell] := halve;
+    for y: cell_t do
+      if y > cell & y < formed then
+        if older[y][cell] then
+          if choice < LINKS then
+            reference[y][choice] := reference[y][choice] + STEP;
+          end;
+          if halve then
+            halve_ahead[y] := true;
+          end;
+        end;
+      end;
     end;
     ranked := ranked + 1;
   else
@@ -332,8 +604,8 @@ begin
   end;
 
   -- rows into rank stage 1, through the skid while the spine holds
-  if !stall then
-    rank_one := rank_row;
+  if !hold then
+    rank_one := entering;
     if skid_fill > 0 then
       rank_row.valid := true;
       rank_row.cell := skid[0].cell;
@@ -366,6 +638,22 @@ begin
     assert ahead_from[cell] = done "in-flight window differs from the plane";
     assert cell - done <= AHEAD "too many cells in flight ahead";
     expected[cell] := formed_row;
+    halve_ahead[cell] := false;
+    for l: link_t do
+      reference[cell][l] := formed_row[l];
+    end;
+    for x: cell_t do
+      if x < ranked then
+        if older[cell][x] then
+          if took[x] < LINKS then
+            reference[cell][took[x]] := reference[cell][took[x]] + STEP;
+          end;
+          if halved[x] then
+            halve_ahead[cell] := true;
+          end;
+        end;
+      end;
+    end;
     formed := formed + 1;
     row.valid := true;
     row.cell := cell;
@@ -405,43 +693,56 @@ begin
     undefine saved.data;
   end;
 
-  -- lookup registered in the plane
+  -- lookup registered, with the older same-destination cells from the table
   lookup := issue;
   if issue.valid then
-    ahead_from[issue.cell] := granted;
+    cell := issue.cell;
+    ahead_from[cell] := granted;
+    first := granted;
+    if WINDOW_LATE & rank_two.valid then
+      first := granted + 1;
+    end;
+    for x: cell_t do
+      if x < cell & x >= first then
+        older[cell][x] := table[x % TABLE].dest = dest[cell];
+      else
+        older[cell][x] := false;
+      end;
+    end;
   end;
 
-  -- issue a new lookup
+  -- issue a new lookup and open its entry
   if arrive < DESTS then
     issue.valid := true;
     issue.cell := issued;
     dest[issued] := arrive;
+    assert !table[issued % TABLE].live "in-flight entry overwritten while live";
+    table[issued % TABLE].live := true;
+    table[issued % TABLE].cell := issued;
+    table[issued % TABLE].dest := arrive;
+    table[issued % TABLE].decided := false;
+    table[issued % TABLE].written := false;
     issued := issued + 1;
   else
     clear_lookup(issue);
   end;
 
-  -- forget a halve that no later cell can count as ahead
-  oldest := granted;
-  if ranked < issued then
-    if !isundefined(ahead_from[ranked]) then
-      oldest := ahead_from[ranked];
-    end;
-  end;
-  for d: dest_t do
-    if !isundefined(last_halve[d]) then
-      if last_halve[d] < oldest then
-        undefine last_halve[d];
+  -- close the entries that no cell short of rank stage 2 can still read
+  for s: slot_t do
+    if table[s].live then
+      if table[s].written then
+        if !KEEP_AFTER_WRITE | ranked >= table[s].until then
+          clear_entry(table[s]);
+        end;
       end;
     end;
   end;
 
-  -- an edge that issues nothing and does not hold moves every cell on, so
-  -- the pipeline drains once the credits return
-  if arrive = DESTS & !stall & done < issued then
+  -- an edge that issues nothing and finds the credits back moves every cell
+  -- on, so the pipeline drains
+  if arrive = DESTS & !(rank_one.valid & offer = 0) & done < issued then
     assert progress() > before "pipeline stuck with the credits back";
   end;
-end;
 end;
 end;
 end;
@@ -470,3 +771,15 @@ cover "the FIFO fills"
 
 cover "the skid fills"
   skid_fill = SKID;
+
+cover "the cell directly ahead adds its link at rank stage 2"
+  direct_link_term();
+
+cover "rank stage 1 reads the entry of a cell that wrote back"
+  rank_row.valid & rank_row.cell > 1 & reads_written(rank_row.cell, 0, rank_row.cell - 2);
+
+cover "rank stage 2 reads the entry of a cell that wrote back"
+  rank_one.valid & rank_one.cell > 0 & reads_written(rank_one.cell, rank_one.cell - 1, rank_one.cell - 1);
+
+cover "a halve in flight ahead withholds a halve"
+  halve_withheld();

@@ -5,7 +5,7 @@ set -euo pipefail
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${MODEL_BUILD_DIR:-$root/build/count/murphi}
-threads=2
+threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 
 if ! command -v rumur >/dev/null; then
@@ -102,6 +102,17 @@ check count_no_fifo_forward count_pipeline.m 'invariant "every pending row equal
 check count_short_fifo count_pipeline.m 'FIFO overflow' DESTS=1 CELLS=7 DEPTH=5
 check count_short_skid count_pipeline.m 'skid overflow' DESTS=1 CELLS=7 SKID=3
 check count_four_ahead count_pipeline.m 'too many cells in flight ahead' DESTS=1 CELLS=7 AHEAD=4
+
+# link ranking with a fault put in, each must fail
+check count_no_direct_term count_pipeline.m 'rank count differs from the row plus the cells in flight ahead' DIRECT_STAGE=0
+check count_direct_at_stage_one count_pipeline.m 'in-flight entry missing at rank stage 1' DIRECT_STAGE=1
+check count_no_direct_halve count_pipeline.m 'halve in flight ahead missed at rank stage 2' DIRECT_HALVE=false
+check count_no_halve_suppress count_pipeline.m 'row halved twice for one crossing' HALVE_SUPPRESS=false
+check count_freed_at_write count_pipeline.m 'in-flight entry missing at rank stage 2' KEEP_AFTER_WRITE=false
+check count_late_window count_pipeline.m 'rank count differs from the count after the write-backs ahead' WINDOW_LATE=true
+check count_short_table count_pipeline.m 'in-flight entry overwritten while live' TABLE=4
+check count_ties_high count_pipeline.m 'link is not the lowest rank count' TIE_LOW=false
+check count_hold_on_skid count_pipeline.m 'pipeline stuck with the credits back' HOLD_ON_SKID=true
 
 # credits, and the overflow drop with a counter smaller than the receiver
 check credit_two_links credit_protocol.m pass
