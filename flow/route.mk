@@ -17,15 +17,17 @@ CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 MERGE_GDS := $(foreach tag,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_MERGE = $(KLAYOUT_PYTHON) scripts/gds_merge.py --lyt $(ASAP7_DIR)/KLayout/asap7.lyt --allow-empty '$(GDS_ALLOW_EMPTY)'
 
-ROUTE_STAGES := cts globalroute detailroute final
+ROUTE_STAGES := cts globalroute detailroute routefix final
 stage_tcl.cts := cts
 stage_tcl.globalroute := global_route
 stage_tcl.detailroute := detail_route
+stage_tcl.routefix := route_fix
 stage_tcl.final := finish
 previous.cts := detailplace
 previous.globalroute := cts
 previous.detailroute := globalroute
-previous.final := detailroute
+previous.routefix := detailroute
+previous.final := routefix
 helpers.cts := flow/common/post_cts.tcl
 
 # Route stage rules of a level: name, short name, build folder, extra environment, inputs of every stage.

@@ -303,3 +303,49 @@ proc split_block_branch {port master cell} {
         [get_cells ${port}_branch] [get_nets ${port}_blocks]]
     puts "flow: $port drives [llength $pins] $master pins through a branch of their own"
 }
+
+# Keep M5 off the register files' pin columns before detailed routing
+# Where an M5 track runs over the column, the router drops its via into the pin and the M4 access wire
+# then breaks corner and end-of-line spacing to the file's own supply bars, 24 nm away. A thin M5
+# obstruction over the column makes it enter the pins from outside, as at the other files. A column under
+# a supply strap needs none, and an obstruction there would short the strap. The obstructions are taken
+# out again after routing.
+proc clear_register_file_columns {} {
+    set block [ord::get_db_block]
+    set access_layer [[ord::get_db_tech] findLayer M5]
+    set strap_boxes {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] eq $access_layer} { lappend strap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+            }
+        }
+    }
+    set obstructions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::macro_names} continue
+        set column ""
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            if {$column eq ""} {
+                set column [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+            } else {
+                lassign $column x1 y1 x2 y2
+                set column [list [expr {min($x1, [$pin xMin])}] [expr {min($y1, [$pin yMin])}] \
+                    [expr {max($x2, [$pin xMax])}] [expr {max($y2, [$pin yMax])}]]
+            }
+        }
+        lassign $column x1 y1 x2 y2
+        set covered 0
+        foreach strap $strap_boxes {
+            lassign $strap sx1 sy1 sx2 sy2
+            if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} { set covered 1; break }
+        }
+        if {$covered} continue
+        lappend obstructions [odb::dbObstruction_create $block $access_layer {*}$column]
+    }
+    puts "flow: [llength $obstructions] register file pin columns kept clear of M5"
+    return $obstructions
+}

@@ -69,7 +69,13 @@ proc chain_order {flops side slice} {
         set keyed [lsort -integer [expr {$half eq "out" ? "-increasing" : "-decreasing"}] -index 0 $keyed]
         foreach item $keyed { lappend order [lindex $item 2] }
     }
-    return $order
+
+    # Keep the flops of each clock net together, in the order of their first member
+    # Neighbours behind different clock gates meet up to 35 ps of skew, which a shift path from QN straight
+    # into SI cannot hold without delay cells, so the chain crosses from one gated net to the next only once.
+    set groups [dict create]
+    foreach inst $order { dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst }
+    return [concat {*}[dict values $groups]]
 }
 
 # Split the scan flops into chains of equal length across the way out, order each by place and join them

@@ -17,6 +17,12 @@ set clock_layers M4-M6
 set setup_margin 10.0
 set hold_margin 15.0
 
+# Repair margins on the routed database
+# The plane's sign-off reads hold at FF about 6 ps worse than the routed flow, because the budgets of its
+# ports come on top, so 8 ps is kept. Setup is repaired only where it is missed.
+set routed_setup_margin 0.0
+set routed_hold_margin 8.0
+
 # Outline
 # The core keeps one site from the west and east edges and one row from the south edge, as the site grid
 # counts from the die's corner, and ends 0.2 um below the north edge. The rails and their vias then stay inside

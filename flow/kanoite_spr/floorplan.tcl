@@ -69,6 +69,18 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo -halo_width_y [expr {$plane_channel / 2}]
 keep_hold_bands $sequence $macro_halo $hold_band
 
+# Keep the spine's logic out of the link bands
+# The bands hold the buffers of the link ports. With the spine at about 76% the global placer spread spine
+# cells into them, 100 um from their logic, and routing overflowed beside them. A soft blockage keeps global
+# placement out and still lets the port buffers be placed there.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach {west_edge east_edge} [list 0 $side_band [expr {$die_width - $side_band}] $die_width] {
+    set band [odb::dbBlockage_create [ord::get_db_block] [expr {round($west_edge * $dbu)}] 0 \
+        [expr {round($east_edge * $dbu)}] [expr {round($die_height * $dbu)}]]
+    $band setSoft
+}
+puts "flow: link bands blocked for global placement"
+
 report_macros [stage_reports floorplan]/macros.rpt
 check_macros
 report_utilization

@@ -44,6 +44,12 @@ set clock_layers M4-M7
 set setup_margin 10.0
 set hold_margin 8.0
 
+# Repair margins on the routed database
+# The routed top's hold at FF came within 1 ps of the sign-off command's, so 4 ps covers that gap. Setup is
+# repaired only where it is missed, since sign-off read the top's setup 7 ps better than the flow.
+set routed_setup_margin 0.0
+set routed_hold_margin 4.0
+
 # Clock tree
 # The planes' registers, at their clock pins' arrival plus the views' own tree, must lie within the tree
 # builder's skew bound of the spine registers' mean.
@@ -113,7 +119,9 @@ set strap_m7 {width 0.544 spacing 0.072 pitch 10.677 offset 4.272 plane_pitch 3.
 
 # Placement
 set tap_distance 25
-set place_density 0.65
+# The rank count raised the spine's synthesized area from 3,915 to 4,885 um2. Placed, its cells take 76% of
+# the spine's rows beside the sequence macro, so the placer gets that density, with the link bands blocked.
+set place_density 0.82
 
 # Scan enable branch
 # The planes' scan_en pins get a branch of their own ahead of the spine's register tree. The plane takes
