@@ -17,3 +17,9 @@ top-route-2,kanoite_spr,detailroute,30.0,0.0,8.49,0,104,41793,5825084-dirty
 top-route-3,kanoite_spr,final,20.7,0.0,8.40,0,0,41811,b546337-dirty
 top-grid-trial-1,kanoite_spr,detailroute,32.6,0.0,10.59,0,194,not kept,d72616a-dirty
 top-route-4,kanoite_spr,final,47.0,0.0,7.56,0,0,41989,d72616a-dirty
+clean-frozen-1 plane,kanoite_plane,signoff,73.6,0.0,8.93,0,0,4925,c1f27f0
+clean-frozen-1 top,kanoite_spr,signoff,54.3,0.0,7.99,0,0,41989,c1f27f0
+top-route-5,kanoite_spr,globalroute,-215.0,-34744.4,not run,1729,not run,42560,9cc86a8-dirty
+top-route-6,kanoite_spr,globalroute,-199.0,-33381.1,not run,stopped,not run,not kept,9cc86a8-dirty
+top-route-7,kanoite_spr,globalroute,-46.7,-2194.4,not run,6,not run,not kept,9cc86a8-dirty
+top-route-8,kanoite_spr,final,24.0,0.0,9.60,0,0,42950,b99e498
