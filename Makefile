@@ -51,10 +51,12 @@ signoff-plane: gds-plane views-routed-plane
 signoff-top: signoff-plane gds-top
 	$(SIGNOFF) run signoff/kanoite_spr.toml -j $(SIGNOFF_THREADS)
 
-# The convergence check comes last: it fails on finding S4 of the design review
+# The line-rate convergence stream comes last: two links cannot drain one cell a cycle, so its gap stays
+# (design review T1, listed in signoff/pending)
 own-checks: four-state random-start check-slvt check-floorplan-plane check-floorplan-top check-floorplan-negative \
     check-floorplan-negative-top check-flow-negative flat-timing flat-timing-negative scan-shift
 	$(MAKE) check-convergence
+	$(MAKE) check-convergence-line-rate
 
 signoff: signoff-top own-checks
 

@@ -7,7 +7,11 @@ They worked concrete cases through the plan step by step, recomputed its budgets
 and reported only faults that they could show with a failing case. The plan was
 then fixed. Rows R1 to R10 come from that review. A second review of the fixed
 plan found the faults in rows S1 to S3, and the plan and the Kanoite-SPR
-interface were fixed for them.
+interface were fixed for them. S4 was found while testing S3's fix. Its fix, the
+rank count, changed the architecture, so it was reviewed on its own by a
+reviewer who had no part in it, given the requirements, the interface and the
+specification (rows T1 to T7). The link weights of the later change were
+reviewed in the same way (rows W1 to W5).
 
 Each finding names the testbench run (``test=NAME``) or the flow check that
 covers it. The status column gives the result of the runs at the commit that the
@@ -33,8 +37,8 @@ README names.
        taken by same-destination cells in flight ahead of it and takes the
        least-loaded eligible link left, or the least-loaded eligible link if none
        is left.
-     - ``test=rank``
-     - passes, but the two-link clause of convergence fails (S4)
+     - ``test=rank``, ``make check-convergence``
+     - passes on streams that the links drain; see T1 for line rate
    * - R2
      - Link 6 has one free row. Cell A takes it at stage 2 while cell B, one
        cycle behind, has already found it eligible at stage 1. B takes it too,
@@ -168,11 +172,121 @@ README names.
        every link's count converge, and S3's fix defeats it for few links.
      - medium, because the gap stays bounded and closes under spaced traffic
        and with many reachable links
-     - Open. The proposed fix ranks each link by its count plus the bytes of
-       the same-destination cells in flight ahead that took it, which gives A,
-       B, A, B for equal counts and sends every cell to A while A is far below.
-       It needs about 240 more compares in rank stage 1 or a third rank stage,
-       so it is left for a later change of the plan.
-     - ``make check-convergence`` (the reference model on the three R1
-       streams), which fails on the two-link stream
-     - fails, listed in the pending items
+     - Each eligible link is ranked by its rank count: the row's count plus 64
+       bytes for each same-destination cell in flight ahead that took it.
+       Stage 1 forms the 120 compares three ways and stage 2 picks one with the
+       link of the cell directly ahead. The rounds and the mask are gone.
+     - ``test=rank`` (destinations 32 to 36), ``make check-convergence``
+     - passes
+   * - T1
+     - Link A is 4,096 bytes below link B and cells arrive one per cycle. A
+       sends one cell every 8 cycles, so its 32-row queue fills after about 35
+       cells and the next cells go to B while A's rank count is still below
+       B's. Once both queues are full each freed row goes to the next cell, so
+       the gap stays (3,840 bytes after 800 cells).
+     - medium, because the interface's example and the claim that the counts
+       converge did not hold
+     - The interface and the specification now say that a link far below
+       takes every cell while its queue has a free row, and that the counts
+       converge when the links drain the traffic offered to them. No rule that
+       keeps every freed row in use can close the gap at line rate, so none is
+       changed.
+     - ``make check-convergence`` (steady streams), ``make
+       check-convergence-line-rate``
+     - the line-rate stream keeps its gap, listed in the pending items
+   * - T2
+     - After the weight change, a link of weight 3 beside one of weight 0 with
+       equal counts: six back-to-back cells take 0, 1, 0, 1, 0, 1, while the
+       true loads grow as 512 against 64.
+     - medium
+     - Kept as planned: the spine's rank count adds 64 bytes for a cell in
+       flight ahead whatever the weight, because the change lands on the plane
+       alone. The interface (Link weights) states the bound of the error, at
+       most 3,584 bytes, and that it ends as the cells write back. See W1.
+     - the weight tests of the ECO build
+     - as W1
+   * - T3
+     - Counts 32,800 and 32,900 and six back-to-back cells. The first halves
+       the row, and the cells behind it rank the unhalved row, so they can
+       take a link whose true load is a few bytes above the other's.
+     - low
+     - The specification no longer claims that the rank count is the count
+       after write-back when a halve is in flight, and gives the bound.
+     - ``test=halve``
+     - passes
+   * - T4
+     - A cell holds at stage 2 behind a cell that took link 0, and links 0 and
+       4 return a row at the same edge. Unless the link of the cell directly
+       ahead is kept through the hold, the tie goes to link 0.
+     - low
+     - The interface says that the link and halve of the cell directly ahead
+       are kept while the cell behind it holds.
+     - ``test=protocol`` (``count_held_ahead``)
+     - passes
+   * - T5
+     - Two equal links and back-to-back cells: counting the grant of the cell
+       issued two edges before as in flight ahead makes cell 7 take link 1
+       instead of link 0.
+     - low
+     - The specification says that a cell records the grants that have left
+       the spine by E+2, and the interface that the cells in flight ahead are
+       fixed at the issue edge + 1.
+     - ``test=protocol`` (``count_window_edge``)
+     - passes
+   * - T6
+     - A cell behind one that carries a halve sends none, so its row count can
+       exceed 32,767, against the premise of the halve margin.
+     - low
+     - The halve margin now covers that case: the halve ahead is applied
+       first, so the bound of 37,375 bytes holds.
+     - ``test=halve``, ``test=protocol`` (``count_halve_pair``)
+     - passes
+   * - T7
+     - A hold before a cell's issue edge was counted in its decision edge by
+       the wording of Pipeline timing.
+     - low
+     - The interface counts only the holds between the issue edge and rank
+       stage 2.
+     - ``test=hold``
+     - passes
+   * - W1
+     - A link of weight 3 beside one of weight 0, equal counts, six
+       back-to-back cells: the cells in flight together alternate the links
+       while the weighted link's load grows eight times faster.
+     - medium
+     - Accepted and stated with its bound in the interface (Link weights). The
+       long-run share of each link follows its weight.
+     - the weight-1 share test of the ECO build
+     - see the ECO record
+   * - W2
+     - A data cell accepted behind a configuration cell that writes a weight,
+       while it still sits in the ingress skid. "The weight in force when the
+       cell was accepted" gave it the old weight, the write-back rule the new.
+     - medium
+     - The interface says that a cell's write-back uses the weights written by
+       every configuration cell accepted before it and by none after it.
+     - the weight-write test of the ECO build
+     - see the ECO record
+   * - W3
+     - Weight 3, count 32,767, back-to-back cells: cells behind the one that
+       halves are granted without a halve at row counts above 32,767.
+     - low
+     - As T6.
+     - ``test=halve``
+     - passes
+   * - W4
+     - The examples of Link selection and the 64 bytes of ``CELL_BYTES`` hold
+       only with every weight at 0.
+     - low
+     - Both now say so.
+     - none needed
+     - fixed in the text
+   * - W5
+     - A register access at the plane's ports during its reset walk has no
+       stated outcome.
+     - low
+     - The plane's port table says that no access is sampled before edge 133,
+       when the walk has ended. At the top no configuration cell is accepted
+       before the walk ends.
+     - ``test=reset``
+     - passes

@@ -255,7 +255,7 @@ Examples:
   reaches B's (64 cells), and from then on the cells alternate, so the counts
   of A and B end within 64 bytes of each other. A link sends one cell every
   eight cycles, so a stream of one cell per cycle fills A's queue (32 rows)
-  after about 40 cells, and the cells then go to B while A has no free row.
+  after about 35 cells, and the cells then go to B while A has no free row.
 
 Links
 -----

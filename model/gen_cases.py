@@ -266,11 +266,58 @@ def case_rank():
     c.read_counts(35, [5, 12])
     c.read_counts(36, [5, 12])
 
+    close_pairs(c)
+
     # sample 512 mixtures, because the links taken while a queue is full turn on the
     # edge at which a freed row reaches rank stage 2, moved together with other open cycles
     c.mixtures = 512
     c.end()
     return c
+
+
+# every pair of links, counts within 512 bytes, cells in flight ahead
+
+def pair_rounds():
+    """Fifteen rounds of eight disjoint link pairs, each pair once."""
+    ring = list(range(1, LINKS))
+    rounds = []
+    for _ in range(LINKS - 1):
+        order = [0] + ring
+        rounds.append([tuple(sorted((order[k], order[LINKS - 1 - k]))) for k in range(LINKS // 2)])
+        ring = ring[-1:] + ring[:-1]
+    return rounds
+
+
+def pair_offset(low, high):
+    """Count of the higher-numbered link above the lower one, from 0 to 511 bytes."""
+    return 64 * ((low + 3 * high) % 8) + 17 * (low + high) % 64
+
+
+def close_pairs(c, first_dest=100):
+    """Destination first_dest + n reaches pair n alone. In the first pass the higher-numbered
+    link starts up to 511 bytes above the lower one, in the second pass below it by the
+    same amount, and each destination takes a burst that runs past the point where its
+    rank counts meet."""
+    pairs = [pair for round_pairs in pair_rounds() for pair in round_pairs]
+    dests = {pair: first_dest + number for number, pair in enumerate(pairs)}
+    c.mark()
+    c.set_reaches({dests[pair]: links(*pair) for pair in pairs})
+    for sign in (1, -1):
+        commands = []
+        for number, (low, high) in enumerate(pairs):
+            base = 0x400 + 0x40 * (number % 64) + number % 7
+            offset = pair_offset(low, high)
+            commands.append(wr(count_address(dests[low, high], low), base + (offset if sign < 0 else 0)))
+            commands.append(wr(count_address(dests[low, high], high), base + (offset if sign > 0 else 0)))
+        c.config(commands)
+        c.drain(8)
+
+        # Start each burst back to back with the previous one. The pairs of a round share
+        # no link, so no queue fills and every link is known at every timing.
+        for round_pairs in pair_rounds():
+            for pair in round_pairs:
+                c.cells([dests[pair]] * (pair_offset(*pair) // 64 + 5))
+        c.drain(40)
 
 
 def case_halve():
