@@ -68,16 +68,62 @@ readme-picture: $(TOP_BUILD)/final/kanoite_spr.odb
 	    --out doc/images/kanoite_spr.png --width 640
 
 # Hand-off views of both levels
+# The ECO set is taken from the ECO build's folders, whose rules are in eco/eco.mk.
+ECO_HANDOFF_PLANE ?= $(ECO_PLANE)
+ECO_HANDOFF_TOP ?= $(ECO_TOP)
 HANDOFF := build/handoff
-PLANE_HANDOFF := $(PLANE_BUILD)/final/kanoite_plane.gds $(PLANE_BUILD)/final/kanoite_plane.v \
-    $(PLANE_BUILD)/final/kanoite_plane.spef $(PLANE_ROUTE_VIEWS)/kanoite_plane.lef \
-    $(addprefix $(PLANE_ROUTE_VIEWS)/kanoite_plane_,SS.lib TT.lib FF.lib)
-TOP_HANDOFF := $(TOP_BUILD)/final/kanoite_spr.gds $(TOP_BUILD)/final/kanoite_spr.def \
-    $(TOP_BUILD)/final/kanoite_spr.v $(TOP_BUILD)/final/kanoite_spr.spef
+ECO_HANDOFF := build/handoff_eco
 
-.PHONY: handoff
-handoff: gds-plane views-routed-plane gds-top
-	@mkdir -p $(HANDOFF)/kanoite_plane $(HANDOFF)/kanoite_spr
-	cp $(PLANE_HANDOFF) constraints/kanoite_plane.sdc $(HANDOFF)/kanoite_plane/
-	cp $(TOP_HANDOFF) constraints/kanoite_spr.sdc $(HANDOFF)/kanoite_spr/
-	@echo "handoff: views in $(HANDOFF)"
+# Files of each level: build folder, views folder
+plane_handoff = $(addprefix $(1)/final/kanoite_plane,.gds .v .spef) \
+    $(addprefix $(2)/kanoite_plane,.lef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc)
+top_handoff = $(addprefix $(1)/final/kanoite_spr,.gds .def .v .spef) \
+    $(addprefix $(2)/kanoite_spr,.lef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc)
+PLANE_HANDOFF := $(call plane_handoff,$(PLANE_BUILD),$(PLANE_ROUTE_VIEWS))
+TOP_HANDOFF := $(call top_handoff,$(TOP_BUILD),$(TOP_VIEWS))
+ECO_PLANE_HANDOFF := $(call plane_handoff,$(ECO_HANDOFF_PLANE),$(ECO_HANDOFF_PLANE)/views_route)
+ECO_TOP_HANDOFF := $(call top_handoff,$(ECO_HANDOFF_TOP),$(ECO_HANDOFF_TOP)/views)
+
+# Run records and documents that go with the views
+HANDOFF_RECORDS := $(addprefix runs/,clean_frozen_1.rst signoff_plane.rst signoff_top.rst route_plane.rst \
+    route_top_rank.rst flat_timing.rst scan_shift.rst)
+HANDOFF_DOCS := $(addprefix doc/,integration.rst interface.rst specification.rst)
+
+# Views and constraints of the ECO build, by the frozen build's rules
+ifneq ($(and $(ECO_HANDOFF_PLANE),$(ECO_HANDOFF_TOP)),)
+$(eval $(call top_view_rules,$(ECO_HANDOFF_TOP),$(ECO_HANDOFF_TOP)/views,$(ECO_HANDOFF_PLANE)/views_route))
+$(eval $(call sdc_rules,kanoite_plane,$(ECO_HANDOFF_PLANE),$(ECO_HANDOFF_PLANE)/views_route))
+$(eval $(call sdc_rules,kanoite_spr,$(ECO_HANDOFF_TOP),$(ECO_HANDOFF_TOP)/views,$(ECO_HANDOFF_PLANE)/views_route))
+endif
+
+# Collect one set: folder, plane files, top files, flat timing folder, records
+# Every input is looked for before the folder is cleared, so that a missing one is named and no partial set is left.
+define collect_handoff
+	@missing=0; \
+	for file in $(2) $(3) $(4)/summary.txt $(4)/clock.txt $(5) $(HANDOFF_DOCS); do \
+	    test -s $$file || { echo "handoff: missing $$file"; missing=$$((missing + 1)); }; \
+	done; \
+	test $$missing = 0 || { echo "handoff: FAIL, $$missing files missing"; exit 1; }
+	@rm -rf $(1) && mkdir -p $(1)/kanoite_plane $(1)/kanoite_spr $(1)/flat $(1)/runs $(1)/doc
+	@cp $(2) $(1)/kanoite_plane/
+	@cp $(3) $(1)/kanoite_spr/
+	@cp $(4)/summary.txt $(4)/clock.txt $(1)/flat/
+	@cp $(5) $(1)/runs/
+	@cp $(HANDOFF_DOCS) $(1)/doc/
+	@$(PYTHON) scripts/budgets.py $(filter %.sdc,$(2)) -o $(1)/kanoite_plane/kanoite_plane_budgets.txt
+	@$(PYTHON) scripts/budgets.py $(filter %.sdc,$(3)) -o $(1)/kanoite_spr/kanoite_spr_budgets.txt
+	@cd $(1) && find . -type f | sort | sed 's|^\./|handoff: |'
+	@echo "handoff: $$(find $(1) -type f | wc -l) files in $(1)"
+endef
+
+.PHONY: handoff handoff-eco
+handoff: $(PLANE_HANDOFF) $(TOP_HANDOFF)
+	$(call collect_handoff,$(HANDOFF),$(PLANE_HANDOFF),$(TOP_HANDOFF),$(FLAT_DIR),$(HANDOFF_RECORDS) $(wildcard runs/eco.rst))
+
+ifneq ($(and $(ECO_HANDOFF_PLANE),$(ECO_HANDOFF_TOP)),)
+handoff-eco: $(ECO_PLANE_HANDOFF) $(ECO_TOP_HANDOFF)
+	$(call collect_handoff,$(ECO_HANDOFF),$(ECO_PLANE_HANDOFF),$(ECO_TOP_HANDOFF),$(ECO_HANDOFF_TOP)/flat,$(HANDOFF_RECORDS) runs/eco.rst)
+else
+handoff-eco:
+	@echo "handoff-eco: FAIL, no ECO build folders: read eco/eco.mk, or set ECO_HANDOFF_PLANE and ECO_HANDOFF_TOP"; exit 1
+endif

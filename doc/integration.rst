@@ -9,83 +9,219 @@ notch, built on ASAP7 for 1.125 GHz. Its ports and registers are given in the
 Kanoite-SPR interface, and its floorplan, budgets and power in the Kanoite-SPR
 specification.
 
-Hand-off views
---------------
+Placing the block
+-----------------
 
-The views below are built from a checkout by ``make handoff`` for both levels,
-once the flow reaches them (see Not yet delivered). They are generated and are
-not kept in the repository. The tools that make each
-of them are listed in ``tools/README.rst``.
+You place ``kanoite_spr`` as one block, in R0, with the notch facing the traffic
+manager and links 0 to 7 on the west edge. The notch runs from x 103.36 to
+155.04 um above y 144 um. It is outside the block, so you can place and route
+your own logic there on every layer.
 
-=============  ===========================================================
-View           Contents
-=============  ===========================================================
-GDS            Layout of ``kanoite_plane`` and of ``kanoite_spr`` with the
-               four plane instances merged in
-LEF            Abstract of each level, with pins, blockages and supply straps
-Liberty        Timing model of each level at SS, TT and FF
-Netlist        Verilog netlist of each level after routing
-SPEF           Parasitics of each level after routing
-SDC            Constraints of each level, one set per mode (``func``,
-               ``shift``)
-=============  ===========================================================
+The abstract blocks M1 to M7 over the whole die less the notch, and nothing
+above M7. You can therefore route over the block on M8 and M9, and your supply
+grid comes down onto its M7 straps. The block has its own rows, taps and
+fillers. Each link port has a buffer in the 4 um band of rows along the west and
+east edges.
 
-You use the ``kanoite_spr`` views to place the block. The ``kanoite_plane``
-views are needed for flat timing across both levels.
+Pins
+----
+
+==========================================  ==================================  =====  ======
+Pins                                        Place                               Count  Layers
+==========================================  ==================================  =====  ======
+``clk``, ``rst_n``                          Middle of the notch floor           2      M7
+``in_valid``, ``in_data``, ``in_ready``     Notch floor, west of the responses  515    M5, M7
+``rsp_ready``, ``rsp_valid``, ``rsp_data``  Notch floor, east end               66     M5, M7
+Links 0 to 7 (``link_*``)                   West edge                           536    M4
+Links 8 to 15                               East edge                           536    M4
+``scan_en``, ``scan_in``, ``scan_out``      South edge, under the spine         41     M5
+``VDD``, ``VSS``                            Straps over the die                 2      M7
+==========================================  ==================================  =====  ======
+
+The exact shapes are in the abstract. ``in_data[31:16]`` carry the sequence
+field of the header, which the block overwrites (Kanoite-SPR interface, Cell
+format). They load nothing inside, so the timing model has no check on them.
+
+Supply
+------
+
+The block's supply pins are its M7 straps, which run north to south over the
+die outside the notch, each rail once in every pair:
+
+=====================  ===========================
+Straps                 Value
+=====================  ===========================
+Pitch over the planes  3.559 um
+Pitch over the spine   10.677 um, every third pair
+Width                  0.544 um
+Spacing within a pair  0.072 um
+=====================  ===========================
+
+Static IR drop is limited to 3.0% per rail inside the block, counted from its
+M7 straps, of which the planes take 1.0% and the top level 2.0%. The block's
+analyses hold each strap at the supply along its whole length. The drop along a
+strap between two of your vias, and the drop in your grid, therefore come on top
+of the block's 3.0%, so cross every strap often enough to keep them within your
+own share. The strap pitch and the drop shares are derived in the Kanoite-SPR
+specification, Power.
 
 Clock and reset
 ---------------
 
-Connect ``clk`` at the centre of the notch floor. It runs at 1.125 GHz in
-functional mode and at 200 MHz in scan shift. The block's own tree runs from the
-pin to every register and macro. Its port budgets count from the mean clock
-arrival at its registers. Your clock tree must therefore clock the traffic
-manager's output stage and the link PCS at that same arrival. The block's
-insertion delay comes with its timing views.
+``clk`` runs at 1.125 GHz in functional mode and at 200 MHz in scan shift. The
+block's own tree runs from the pin to every register and macro of both levels,
+and its insertion delay comes with the timing views. The port budgets count
+from the mean clock arrival at the block's registers, so your clock tree must
+clock the traffic manager's output stage and the link PCS at that same arrival.
+The arrival is given under Clock figures at the ports.
 
 ``rst_n`` is asserted low and may be asserted and released at any time. It is
-synchronized inside the block. Hold it low for at least the minimum length given
-in the Kanoite-SPR interface, Reset. The same section gives the edge at which
-``in_ready`` first rises and the first edge at which link credits count. There is
-no other reset, and a reset clears the whole block.
+synchronized inside the block, and a reset clears the whole block. Hold it low
+for at least 8 rising edges of ``clk``. The Kanoite-SPR interface, Reset, gives
+the edge at which ``in_ready`` first rises and the first edge at which link
+credits count. The path from the pin to the synchronizer is bounded to one
+functional cycle (888.8 ps), without clock latency, and has no hold check.
 
-Traffic manager
----------------
+Scan
+----
+
+The block has 20 scan chains between ``scan_in[19:0]`` and ``scan_out[19:0]``.
+Chains 0 to 15 run through the planes (chains 4p to 4p+3 in plane p) and chains
+16 to 19 through the spine. They are shifted at 200 MHz with ``scan_en`` at 1.
+Drive or tie ``scan_en`` to 0 in functional mode. ``scan_en`` reaches the planes
+through a buffer branch of its own and is budgeted like the other test inputs.
+
+Hookup
+------
 
 The traffic manager sends cells on ``in_valid`` and ``in_data``, and a cell
 moves at an edge where ``in_valid`` and ``in_ready`` are both 1. ``in_ready``
 comes from a register and can fall one or two cycles after the block stops
-taking cells. A skid in the block takes the cells sent in those cycles. You can
-keep ``in_valid`` high
-and wait for ``in_ready``. An accepted cell is never lost at ingress. Cells are
-dropped only for the reasons given in the Kanoite-SPR interface, Destinations and
-Link selection, and every drop is counted.
-
-Configuration uses cells to destination 1023. Every command in such a cell gives
-one 64-bit response word on the ``rsp_valid``, ``rsp_data`` and ``rsp_ready``
-stream, in command order. A full response FIFO stops ingress. ``rsp_ready`` must
-therefore not wait for ``in_ready`` or for any cell to be accepted, to avoid a
-deadlock.
-
-Link receivers
---------------
+taking cells. A skid in the block takes the cells sent in those cycles, so you
+can keep ``in_valid`` high and wait for ``in_ready``. Configuration uses cells to
+destination 1023, and every command gives one 64-bit response word on the
+``rsp_valid``, ``rsp_data`` and ``rsp_ready`` stream. A full response FIFO stops
+ingress, so ``rsp_ready`` must not wait for ``in_ready`` or for a cell to be
+accepted, to avoid a deadlock.
 
 Each link sends a cell as eight 64-bit beats on consecutive cycles, with
-``link_sop`` on the first. It starts a cell only while it holds a credit. One
-pulse on ``link_credit`` returns one cell of credit. A receiver has these
-obligations:
+``link_sop`` on the first, and starts a cell only while it holds a credit. One
+pulse on ``link_credit`` returns one cell of credit. A link receiver must be
+reset together with the block, must send no pulse sampled before edge n = 6
+(Kanoite-SPR interface, Link credits after reset) and must send no more credits
+than the counter holds (Kanoite-SPR interface, Links). A cell dropped after it
+received its sequence number leaves a gap in the numbers of its destination.
 
-- It must send no credit pulse that is sampled before edge n = 6, counted from
-  the rise of ``rst_n`` as the Kanoite-SPR interface, Reset, defines it. Every
-  pulse from then on is counted.
-- It must send no more credits than the counter holds (Kanoite-SPR interface,
-  Links). Extra pulses are dropped and counted in the plane's
-  ``credit_overflow``.
-- It must be reset together with the block, because a reset aborts a cell in
-  progress on a link.
+Port budgets
+------------
 
-A cell dropped after it received its sequence number leaves a gap in the numbers
-of its destination, which the receiver sees.
+Every port delay counts from the mean clock arrival at the block's registers,
+and every port has a least delay of 0. Your logic and wires outside must fit in
+the port delay:
+
+===========================================  ===============  =============
+Ports                                        Port delay (ps)  In block (ps)
+===========================================  ===============  =============
+``in_valid``, ``in_data``, ``rsp_ready``     355              533.8
+``in_ready``, ``rsp_valid``, ``rsp_data``    400              488.8
+``link_valid``, ``link_sop``, ``link_data``  480              408.8
+``link_credit``                              445              443.8
+``scan_en``, ``scan_in``                     355              533.8
+``scan_out``                                 400              488.8
+===========================================  ===============  =============
+
+The last column is what is left of the 888.8 ps period for the block, before
+its setup uncertainty of 27 ps. In shift mode every port has a port delay of
+2.0 ns. ``rst_n`` has no port delay (see Clock and reset). The plane's own
+ports, which you need only when you time both levels flat, take 55% of the cycle (488.8 ps)
+on the spine side, and the die budget plus 50 ps on the link side. The reasons
+for these budgets are in the Kanoite-SPR specification, Budgets.
+``make handoff`` writes both levels' budgets, read from their stand-alone SDCs,
+beside the views.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from the routed databases and
+collects them into ``build/handoff``:
+
+=======================================  ===================================================================
+File                                     Contents
+=======================================  ===================================================================
+``kanoite_spr/kanoite_spr.lef``          Abstract with every pin and the M7 straps
+``kanoite_spr/kanoite_spr_SS.lib``       Timing model at SS, and likewise ``_TT`` and ``_FF``
+``kanoite_spr/kanoite_spr.v``            Netlist after routing, without taps and fillers
+``kanoite_spr/kanoite_spr.spef``         Extracted parasitics of the top level's nets
+``kanoite_spr/kanoite_spr.gds``          Layout, with the plane's layout in each copy
+``kanoite_spr/kanoite_spr.def``          Routed top level
+``kanoite_spr/kanoite_spr_func.sdc``     Stand-alone constraints of functional mode, and likewise ``_shift``
+``kanoite_spr/kanoite_spr_budgets.txt``  Port delays of both modes, as read from the SDCs
+``kanoite_plane/``                       The same views of the plane, without a DEF
+``flat/summary.txt``                     Setup and hold across both levels, by mode and corner
+``flat/clock.txt``                       Clock arrival at the port registers
+``runs/``                                Run records of the routed and signed-off levels
+``doc/``                                 These notes, the interface and the specification
+=======================================  ===================================================================
+
+You use the ``kanoite_spr`` views to place and time the block. The
+``kanoite_plane`` views are needed only for flat timing across both levels, with
+the plane's netlist and SPEF under each of the four plane instances. Times are
+in ps and capacitances in fF. The views name the ASAP7 cells of three threshold
+voltages and the platform's ``fakeregfile_128x64`` and ``fakeregfile_64x64``
+register files.
+
+Each timing model is written in a session of its own corner, from the routed
+database with its extracted parasitics, the planes timed by their own models,
+the clock propagated, and without the driving cell of the constraints. The
+models leave ``scan_en`` free, so they hold the paths of both modes.
+
+The stand-alone SDCs hold every value written out and source nothing. Their
+port delays name one register of the level (``-reference_pin``), the one
+nearest the mean clock arrival at SS, so the delays follow the built tree. Read
+them with the routed netlist and SPEF of their level, and for the top level
+with the plane's timing model.
+
+``make handoff`` collects the reports of ``make flat-timing`` but does not run
+it, so run that first. It stops and names any file that is missing. The
+abstract and each timing model are read back and must list all 1,695 signal
+ports. The abstract must also hold the M7 straps of both supply nets and no
+obstruction in the notch or above M7. Each SDC is read back in a new session and
+must give the same worst setup and hold slack at SS as the level's own
+constraints, within 0.5 ps. ``make handoff-eco`` collects the same set from the
+ECO build into ``build/handoff_eco``.
+
+Estimates
+---------
+
+These figures rest on models that are not sign-off quality, and you should
+treat them as estimates:
+
+- The register files have a typical-corner model only, derated by 10% in place
+  of 5%. Every path through them, at every corner, is an estimate, and so are
+  the block's power and IR drop, which count them at their Liberty power plus
+  an assumed 1.5 mW each (Kanoite-SPR specification, Power).
+- The register files have no layout. They are empty cells in the GDS.
+- The plane's timing models are written with estimated wire parasitics, not its
+  SPEF, and the top level's models time the planes by them. Only flat timing
+  reads the extracted parasitics of both levels.
+- The SDCs count from a register chosen at SS. Read at FF, the files written
+  from the databases of run top-route-8 gave the same worst hold as the levels'
+  own constraints and a worst setup up to 3.7 ps lower.
+
+The sign-off run of the frozen design (run clean-frozen-1, commit c1f27f0) gave
+364.5 mW for the block and 83.3 mW for each plane under the testbench's
+sustained workload. The rank-count change of the spine came after that run.
+
+Later change
+------------
+
+A 2-bit weight for each link will be added by an ECO on the plane, in plane
+addresses 0x601 to 0x604 (Kanoite-SPR interface, Link weights). The weights are
+set through configuration cells. The outline, pins and macros of both levels
+stay as they are, so your floorplan, pin hookup and supply do not change. The
+ECO build keeps the top level's layout only while the ECO plane's abstract
+equals the frozen one. The timing models, netlists, SPEF, GDS and run records of
+both levels do change, so time the block again with the ECO set.
 
 Clock figures at the ports
 --------------------------
@@ -109,59 +245,3 @@ FF      Port registers (7,738)          142.6      22.5       12.3
 
 These figures come from the frozen build of commit c1f27f0 (run
 clean-frozen-1 in the table of runs).
-
-Port budgets
-------------
-
-The block is constrained with the input and output delays given in the
-Kanoite-SPR specification, Budgets. Your logic and wiring outside the block must
-fit in the rest of the cycle. Each link port has a buffer in the 4 um band of
-rows beside the die edge.
-
-Pins
-----
-
-=========================================  ======================  =====  ========
-Pins                                       Place                   Count  Layers
-=========================================  ======================  =====  ========
-``clk``, ``rst_n``, ingress, responses     Notch floor             582    M5, M7
-Links 0 to 7 (``link_*``)                  West edge               536    see LEF
-Links 8 to 15                              East edge               536    see LEF
-``scan_en``, ``scan_in``, ``scan_out``     South edge              41     see LEF
-Supply (``VDD``, ``VSS``)                  M7 straps over the die         M7
-=========================================  ======================  =====  ========
-
-Each link's pins sit in front of its output registers in the plane.
-
-Supply
-------
-
-The block's supply pins are its M7 straps, and no metal of the block lies above
-M7. Connect your grid to those straps from the layers above. The block's static
-IR drop limit of 3% per rail is counted from its M7 straps, so the drop in your
-grid comes on top of it. The power assumed for the macros is given in the
-Kanoite-SPR specification, Power.
-
-Scan
-----
-
-The block has 20 scan chains between ``scan_in`` and ``scan_out``, shifted at
-200 MHz with ``scan_en`` at 1. Tie or drive ``scan_en`` to 0 in functional mode.
-
-Later change
-------------
-
-A weight for each link will be added by an ECO on the plane. The outline, pins
-and macros of both levels stay as they are, so your floorplan and wiring do not
-change. The weights are set through configuration cells.
-
-Not yet delivered
------------------
-
-Both levels are routed and pass the sign-off command, as the README's table
-shows with the run behind each figure. ``make handoff`` collects the views that
-exist into ``build/handoff``: for the plane its GDS, LEF, Liberty at SS, TT and
-FF, netlist and SPEF, and for the top its GDS, DEF, netlist and SPEF, with the
-constraints of both levels. The top's own LEF and Liberty are not written yet.
-The link weight ECO has not been made, so these views are not the final
-hand-off.

@@ -107,6 +107,97 @@ views-routed-plane: $(PLANE_ROUTE_VIEWS)/kanoite_plane.lef $(PLANE_ROUTE_VIEWS)/
     $(PLANE_ROUTE_VIEWS)/kanoite_plane_TT.lib $(PLANE_ROUTE_VIEWS)/kanoite_plane_FF.lib \
     $(PLANE_ROUTE_VIEWS)/kanoite_plane.v
 
+# Views of the routed top, one corner a session: top build folder, views folder, plane views folder.
+# They are timed from the final database and its parasitics, with the planes by their routed views, and read
+# the constraints behind the built tree and without set_driving_cell, as the plane's do. The sessions share
+# one filtered copy of the constraints, so they run one after another.
+TOP_VIEWS ?= $(TOP_BUILD)/views
+
+define top_view_rules
+$(2)/kanoite_spr_routed.sdc: constraints/kanoite_spr.sdc
+	@mkdir -p $$(dir $$@)
+	{ echo 'set ::clock_tree_built 1'; cat $$<; } > $$@
+
+$(2)/kanoite_spr.lef $(2)/kanoite_spr_SS.lib &: $(1)/final/kanoite_spr.odb $(1)/final/kanoite_spr.spef \
+    $(2)/kanoite_spr_routed.sdc $(3)/kanoite_plane_SS.lib flow/kanoite_spr/views.tcl
+	$$(call run_stage,kanoite_spr,$(2),views_ss,flow/kanoite_spr/views.tcl,FLOW_THREADS=$(ROUTE_THREADS) \
+	    FLOW_VIEWS=$(2) FLOW_FINAL=$(1)/final FLOW_SDC=$(2)/kanoite_spr_routed.sdc FLOW_PLANE_VIEWS=$(3) FLOW_CORNER=SS)
+	@grep -h '^flow: .*\(view holds\|inputs without\|abstract lists\)' $(2)/views_ss/views_ss.log
+
+$(2)/kanoite_spr_TT.lib: $(2)/kanoite_spr_SS.lib $(3)/kanoite_plane_TT.lib
+	$$(call run_stage,kanoite_spr,$(2),views_tt,flow/kanoite_spr/views.tcl,FLOW_THREADS=$(ROUTE_THREADS) \
+	    FLOW_VIEWS=$(2) FLOW_FINAL=$(1)/final FLOW_SDC=$(2)/kanoite_spr_routed.sdc FLOW_PLANE_VIEWS=$(3) FLOW_CORNER=TT)
+	@grep -h '^flow: .*view holds' $(2)/views_tt/views_tt.log
+
+$(2)/kanoite_spr_FF.lib: $(2)/kanoite_spr_TT.lib $(3)/kanoite_plane_FF.lib
+	$$(call run_stage,kanoite_spr,$(2),views_ff,flow/kanoite_spr/views.tcl,FLOW_THREADS=$(ROUTE_THREADS) \
+	    FLOW_VIEWS=$(2) FLOW_FINAL=$(1)/final FLOW_SDC=$(2)/kanoite_spr_routed.sdc FLOW_PLANE_VIEWS=$(3) FLOW_CORNER=FF)
+	@grep -h '^flow: .*view holds' $(2)/views_ff/views_ff.log
+endef
+
+$(eval $(call top_view_rules,$(TOP_BUILD),$(TOP_VIEWS),$(TOP_PLANE_VIEWS)))
+
+.PHONY: views-routed-top
+views-routed-top: $(TOP_VIEWS)/kanoite_spr.lef $(addprefix $(TOP_VIEWS)/kanoite_spr_,SS.lib TT.lib FF.lib)
+
+# Stand-alone constraints of a routed level, one file a mode: level, build folder, output folder, and for the
+# top the plane views folder. The first session reads the level's constraints behind the built tree and writes
+# them out with every value resolved, a second reads that file back, and the check compares their worst slacks
+# at SS. The file is written in the first session's folder and copied out only once the check passes.
+SDC_MODES := func shift
+
+define sdc_rules
+$(foreach mode,$(SDC_MODES),
+$(3)/$(1)_$(mode).sdc: $(2)/final/$(1).odb $(2)/final/$(1).spef constraints/$(1).sdc scripts/standalone_sdc.tcl \
+    scripts/check_sdc.py $(if $(4),$(4)/kanoite_plane_SS.lib)
+	$$(call run_stage,$(1),$(3),sdc_$(mode),scripts/standalone_sdc.tcl,FLOW_THREADS=$(ROUTE_THREADS) FLOW_CORNER=SS \
+	    SIGNOFF_MODE=$(mode) SDC_FINAL=$(2)/final SDC_OUT=$(3)/sdc_$(mode)/$(1)_$(mode).sdc $(if $(4),FLOW_PLANE_VIEWS=$(4)))
+	$$(call run_stage,$(1),$(3),sdc_$(mode)_check,scripts/standalone_sdc.tcl,FLOW_THREADS=$(ROUTE_THREADS) \
+	    FLOW_CORNER=SS SIGNOFF_MODE=$(mode) SDC_CHECK=1 SDC_FINAL=$(2)/final SDC_OUT=$(3)/sdc_$(mode)/$(1)_$(mode).sdc \
+	    $(if $(4),FLOW_PLANE_VIEWS=$(4)))
+	$(PYTHON) scripts/check_sdc.py $(3)/sdc_$(mode)/$(1)_$(mode).sdc --original $(3)/sdc_$(mode)/sdc_$(mode).log \
+	    --written $(3)/sdc_$(mode)_check/sdc_$(mode)_check.log
+	cp $(3)/sdc_$(mode)/$(1)_$(mode).sdc $$@
+)
+endef
+
+$(eval $(call sdc_rules,kanoite_plane,$(PLANE_BUILD),$(PLANE_ROUTE_VIEWS)))
+$(eval $(call sdc_rules,kanoite_spr,$(TOP_BUILD),$(TOP_VIEWS),$(TOP_PLANE_VIEWS)))
+
+.PHONY: sdc-plane sdc-top
+sdc-plane: $(foreach mode,$(SDC_MODES),$(PLANE_ROUTE_VIEWS)/kanoite_plane_$(mode).sdc)
+sdc-top: $(foreach mode,$(SDC_MODES),$(TOP_VIEWS)/kanoite_spr_$(mode).sdc)
+
+# The SDC check must fail on a written file that sources a helper and has lost its clock uncertainty, and the
+# budget summary on the project's constraints, whose delays are Tcl words.
+SDC_NEGATIVE_DIR ?= $(PLANE_ROUTE_VIEWS)/sdc_negative
+
+.PHONY: check-sdc-negative
+check-sdc-negative: $(PLANE_ROUTE_VIEWS)/kanoite_plane_func.sdc
+	@rm -rf $(SDC_NEGATIVE_DIR) && mkdir -p $(SDC_NEGATIVE_DIR)/sdc_func
+	@{ echo 'source /opt/signoff/sdc.tcl'; grep -v '^set_clock_uncertainty' $<; } \
+	    > $(SDC_NEGATIVE_DIR)/sdc_func/kanoite_plane_func.sdc
+	cp $(PLANE_ROUTE_VIEWS)/sdc_func/sdc_func.log $(SDC_NEGATIVE_DIR)/sdc_func/
+	$(call run_stage,kanoite_plane,$(SDC_NEGATIVE_DIR),sdc_func_check,scripts/standalone_sdc.tcl,FLOW_THREADS=$(ROUTE_THREADS) \
+	    FLOW_CORNER=SS SIGNOFF_MODE=func SDC_CHECK=1 SDC_FINAL=$(PLANE_BUILD)/final \
+	    SDC_OUT=$(SDC_NEGATIVE_DIR)/sdc_func/kanoite_plane_func.sdc)
+	@if $(PYTHON) scripts/check_sdc.py $(SDC_NEGATIVE_DIR)/sdc_func/kanoite_plane_func.sdc \
+	    --original $(SDC_NEGATIVE_DIR)/sdc_func/sdc_func.log --written $(SDC_NEGATIVE_DIR)/sdc_func_check/sdc_func_check.log \
+	    > $(SDC_NEGATIVE_DIR)/check.out; then \
+	    cat $(SDC_NEGATIVE_DIR)/check.out; echo "check-sdc-negative: FAIL, the check passed a broken file"; exit 1; \
+	fi; \
+	cat $(SDC_NEGATIVE_DIR)/check.out; \
+	grep -q 'sources a file' $(SDC_NEGATIVE_DIR)/check.out && grep -q 'worst setup moved' $(SDC_NEGATIVE_DIR)/check.out \
+	    && grep -q 'worst hold moved' $(SDC_NEGATIVE_DIR)/check.out \
+	    || { echo "check-sdc-negative: FAIL, the check failed for another reason"; exit 1; }
+	@if $(PYTHON) scripts/budgets.py constraints/kanoite_plane.sdc -o $(SDC_NEGATIVE_DIR)/budgets.txt \
+	    > $(SDC_NEGATIVE_DIR)/budgets.out; then \
+	    echo "check-sdc-negative: FAIL, the budget summary read the project's constraints"; exit 1; \
+	fi; \
+	cat $(SDC_NEGATIVE_DIR)/budgets.out; grep -q 'unparsed delay' $(SDC_NEGATIVE_DIR)/budgets.out \
+	    || { echo "check-sdc-negative: FAIL, the budget summary failed for another reason"; exit 1; }
+	@echo "check-sdc-negative: PASS, both checks failed as expected"
+
 # Flat timing of the routed top with the four plane copies, one session for each mode and corner.
 # The inputs are not made here: a missing netlist or SPEF stops the run. The func sessions also write the
 # clock arrival at the port registers, one line for each group and corner in clock.txt.
