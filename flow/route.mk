@@ -85,11 +85,11 @@ $(PLANE_ROUTE_VIEWS)/kanoite_plane_routed.sdc: constraints/kanoite_plane.sdc
 	{ echo 'set ::clock_tree_built 1'; cat $<; } > $@
 
 ROUTED_VIEWS_ENV = FLOW_THREADS=$(ROUTE_THREADS) FLOW_VIEWS=$(PLANE_ROUTE_VIEWS) \
-    FLOW_SDC=$(PLANE_ROUTE_VIEWS)/kanoite_plane_routed.sdc
+    FLOW_SDC=$(PLANE_ROUTE_VIEWS)/kanoite_plane_routed.sdc FLOW_SPEF=$(PLANE_BUILD)/final/kanoite_plane.spef
 
 $(PLANE_ROUTE_VIEWS)/kanoite_plane.lef $(PLANE_ROUTE_VIEWS)/kanoite_plane_SS.lib &: \
     $(PLANE_ROUTE_VIEWS)/detailplace/kanoite_plane.odb $(PLANE_ROUTE_VIEWS)/kanoite_plane_routed.sdc \
-    flow/kanoite_plane/views.tcl
+    $(PLANE_BUILD)/final/kanoite_plane.spef flow/kanoite_plane/views.tcl
 	$(call run_stage,kanoite_plane,$(PLANE_ROUTE_VIEWS),views_ss,flow/kanoite_plane/views.tcl,$(ROUTED_VIEWS_ENV) FLOW_CORNER=SS)
 
 $(PLANE_ROUTE_VIEWS)/kanoite_plane_TT.lib: $(PLANE_ROUTE_VIEWS)/kanoite_plane_SS.lib

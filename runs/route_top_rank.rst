@@ -76,5 +76,11 @@ its skew bound, so consecutive stages meet enough skew to need delay. The
 ingress inputs carry the limits' least input delay of 0, counted from the mean
 clock arrival. Both are left as they are.
 
+The plane's routed timing views were then written from its extracted
+parasitics rather than from an estimate at placement, which had moved the
+plane's setup arcs by up to 41 ps and its hold arcs by up to 37 ps. The top
+built against them (top-route-9) ends at +19.9 ps of setup at SS and +9.6 ps of
+hold at FF, with no routing violation.
+
 Not checked in these runs: the sign-off command, flat timing and the scan shift
 simulation, which run in the clean run that follows.

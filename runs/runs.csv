@@ -23,3 +23,4 @@ top-route-5,kanoite_spr,globalroute,-215.0,-34744.4,not run,1729,not run,42560,9
 top-route-6,kanoite_spr,globalroute,-199.0,-33381.1,not run,stopped,not run,not kept,9cc86a8-dirty
 top-route-7,kanoite_spr,globalroute,-46.7,-2194.4,not run,6,not run,not kept,9cc86a8-dirty
 top-route-8,kanoite_spr,final,24.0,0.0,9.60,0,0,42950,b99e498
+top-route-9,kanoite_spr,final,19.9,0.0,9.60,0,0,42963,785bd12-dirty

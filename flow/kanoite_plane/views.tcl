@@ -18,7 +18,13 @@ foreach line [split $text \n] {
 close $filtered
 set sdc_file [file join $views kanoite_plane_views.sdc]
 setup_timing
-estimate_parasitics -placement
+
+# Time the extracted wires of the routed plane, or estimate them at placement
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef $::env(FLOW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # Timing view of this corner
 write_timing_model -library_name kanoite_plane_$corner -cell_name kanoite_plane [file join $views kanoite_plane_$corner.lib]
