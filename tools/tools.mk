@@ -114,3 +114,49 @@ equiv-plane:
 	@echo "eqcheck-plane: $(PLACED_PLANE) against the RTL"
 	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 	    status=$$?; grep -h 'Verdict' eqcheck.out; echo "eqcheck-plane: exit $$status"; exit $$status
+
+# ECO of the plane: synthesis of the patched tree, and equivalence of the ECO layout with it
+ECO_BUILD ?= build/eco
+ECO_TREE ?= $(ECO_BUILD)/tree
+ECO_PLANE_SYNTH ?= $(ECO_BUILD)/kanoite_plane/synth
+ECO_PLACED_PLANE ?= $(ECO_BUILD)/kanoite_plane/final/kanoite_plane.v
+ECO_EQUIV_DIR ?= $(ECO_BUILD)/kanoite_plane/eqcheck
+ECO_HOOK ?= tools/eco_hook.tcl
+
+.PHONY: eco-synth-plane equiv-eco-plane
+
+# The tree's stamp stands for the patched sources, and synthesis reruns when it or the script changes
+$(ECO_PLANE_SYNTH)/inputs.stamp: $(ECO_BUILD)/tree.stamp constraints/kanoite_plane.sdc tools/synth.tcl flow-inputs
+	@$(PYTHON) flow/stamp.py $@ $(filter-out flow-inputs,$^) --setting "dest $(DEST_ENTRIES)" \
+	    --setting "threads $(SYNTH_THREADS)" --setting "tool $(SYNTH)"
+
+$(ECO_PLANE_SYNTH)/kanoite_plane.v: RTL_DIR = $(ECO_TREE)/rtl
+$(ECO_PLANE_SYNTH)/kanoite_plane.v: $(ECO_PLANE_SYNTH)/inputs.stamp | $(ECO_TREE)/patched
+	$(call synthesize,plane,kanoite_plane,$(ECO_PLANE_SYNTH),$(DEST_ENTRIES))
+
+$(ECO_PLANE_SYNTH)/count.json: $(ECO_PLANE_SYNTH)/kanoite_plane.v scripts/count_cells.py
+	$(call count,$(ECO_PLANE_SYNTH)/kanoite_plane.v,$(ECO_PLANE_SYNTH))
+
+eco-synth-plane: $(ECO_PLANE_SYNTH)/count.json
+
+# Equivalence of the ECO plane's routed netlist with the patched RTL, as equiv-plane checks the frozen one
+ECO_RTL_SOURCES = $(ECO_TREE)/rtl/kanoite_pkg.sv \
+    $(filter-out $(ECO_TREE)/rtl/kanoite_pkg.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
+
+equiv-eco-plane: $(ECO_PLACED_PLANE) $(ECO_PLANE_SYNTH)/kanoite_plane.v
+	@test -d $(ECO_PLANE_SYNTH)/stages || { echo "eqcheck-eco-plane: no stages of synthesis in $(ECO_PLANE_SYNTH)"; exit 1; }
+	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	@echo "eqcheck-eco-plane: reference from $(ECO_TREE)/rtl at DEST_ENTRIES $(DEST_ENTRIES)"
+	@$(SYNTH) ref --top kanoite_plane $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+	    -D KANOITE_DEST_ENTRIES=$(DEST_ENTRIES) --remove-port scan_out --findings $(ECO_EQUIV_DIR)/in/ref.findings \
+	    -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL_SOURCES) > $(ECO_EQUIV_DIR)/ref.log 2>&1 \
+	    || { cat $(ECO_EQUIV_DIR)/ref.log; exit 1; }
+	@grep -E '^(x|z|undriven|full_case|parallel_case|latch|async|stop) ' $(ECO_EQUIV_DIR)/in/ref.findings || true
+	@$(PYTHON) tools/drop_output_ports.py $(ECO_PLACED_PLANE) --top kanoite_plane --port scan_out \
+	    -o $(ECO_EQUIV_DIR)/in/kanoite_plane.v
+	@cp -r $(ECO_PLANE_SYNTH)/stages $(ECO_EQUIV_DIR)/in/stages
+	@sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(SS_LIBS) $(ASAP7_LIB)/fakeregfile_128x64.lib)))|" \
+	    -e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' tools/eqcheck_plane.yaml > $(ECO_EQUIV_DIR)/job.yaml
+	@echo "eqcheck-eco-plane: $(ECO_PLACED_PLANE) against the patched RTL"
+	@cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; grep -h 'Verdict' eqcheck.out; echo "eqcheck-eco-plane: exit $$status"; exit $$status
