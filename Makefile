@@ -10,12 +10,14 @@ SIGNOFF_THREADS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
+include eco/eco.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include scripts/scan.mk
 include scripts/ir.mk
 
-.PHONY: help ci check-lock check-function check-early check-slvt signoff signoff-plane signoff-top own-checks
+.PHONY: help ci check-lock check-function check-early check-slvt signoff signoff-plane signoff-top own-checks \
+    eco-checks signoff-eco
 
 help:
 	@echo "make ci              checks that run on every landing"
@@ -23,7 +25,8 @@ help:
 	@echo "make model           protocol model checks (outside CI)"
 	@echo "make place-plane     plane from synthesis through detailed placement"
 	@echo "make place-top       top level through detailed placement"
-	@echo "make signoff         every level to GDS, the sign-off command and the own checks (outside CI)"
+	@echo "make signoff         every level to GDS, the sign-off command and the own checks, then the ECO build (outside CI)"
+	@echo "make handoff         hand-off views of the frozen build (make handoff-eco for the ECO build)"
 
 # Lock, design, bench and mutation checks of the sign-off command
 check-lock:
@@ -58,7 +61,12 @@ own-checks: four-state random-start check-slvt check-floorplan-plane check-floor
 	$(MAKE) check-convergence
 	$(MAKE) check-convergence-line-rate
 
-signoff: signoff-top own-checks
+# The link-weight ECO, signed off after the frozen design, with its own checks
+eco-checks: equiv-eco-plane scan-shift-eco flat-timing-eco eco-reset-runs
+
+signoff-eco: signoff-eco-top eco-checks
+
+signoff: signoff-top own-checks signoff-eco
 
 # Small picture of the routed top for the README
 .PHONY: readme-picture

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] flow.tcl]
 
 # Load the three corners behind the built tree
 set ::clock_tree_built 1
-open_stage_corners detailroute {SS TT FF}
+open_stage_corners routefix {SS TT FF}
 set reports [stage_reports final]
 report_utilization
 
