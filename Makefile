@@ -6,6 +6,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -49,10 +51,10 @@ ci: check-lock check-function ci-flow-plane equiv-plane check-early check-slvt
 
 # Sign-off of every level from a clean build, then the project's own checks
 signoff-plane: gds-plane views-routed-plane
-	$(SIGNOFF) run signoff/kanoite_plane.toml -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/kanoite_plane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-plane gds-top
-	$(SIGNOFF) run signoff/kanoite_spr.toml -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/kanoite_spr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # The line-rate convergence stream comes last: two links cannot drain one cell a cycle, so its gap stays
 # (design review T1, listed in signoff/pending)
