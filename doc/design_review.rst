@@ -203,7 +203,7 @@ README names.
        flight ahead whatever the weight, because the change lands on the plane
        alone. The interface (Link weights) states the bound of the error, at
        most 3,584 bytes, and that it ends as the cells write back. See W1.
-     - the weight tests of the ECO build
+     - ``test=rank`` of the ECO build
      - as W1
    * - T3
      - Counts 32,800 and 32,900 and six back-to-back cells. The first halves
@@ -256,8 +256,8 @@ README names.
      - medium
      - Accepted and stated with its bound in the interface (Link weights). The
        long-run share of each link follows its weight.
-     - the weight-1 share test of the ECO build
-     - see the ECO record
+     - ``test=rank`` of the ECO build (share of a weight-1 link)
+     - passes in the ECO build
    * - W2
      - A data cell accepted behind a configuration cell that writes a weight,
        while it still sits in the ingress skid. "The weight in force when the
@@ -265,8 +265,9 @@ README names.
      - medium
      - The interface says that a cell's write-back uses the weights written by
        every configuration cell accepted before it and by none after it.
-     - the weight-write test of the ECO build
-     - see the ECO record
+     - ``test=config`` of the ECO build (a cell in the skid behind each weight
+       write)
+     - passes in the ECO build
    * - W3
      - Weight 3, count 32,767, back-to-back cells: cells behind the one that
        halves are granted without a halve at row counts above 32,767.

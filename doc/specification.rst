@@ -129,6 +129,12 @@ repair buffers, but no clock tree yet.
      - 10,475
      - 46
 
+These sizes come from the trial synthesis of the RTL before the rank count of
+finding S4. The rank count raised the spine at 256 destinations to 24,388
+synthesized cells (4,885 um2 against 3,915), with the plane unchanged, so the
+placed spine fills 76% of its rows (run record *Top routing after the
+rank-count change*).
+
 ``DEST_ENTRIES`` stays at 256, the only size that gives the 41 macros, because
 the cell count changes little with it. At 256 the placed plane holds 11,443
 cells and the placed spine 23,385 (runs plane-place-2 and top-place-3 of the
