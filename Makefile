@@ -56,19 +56,19 @@ signoff-plane: gds-plane views-routed-plane
 signoff-top: signoff-plane gds-top
 	$(SIGNOFF) run signoff/kanoite_spr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-# The line-rate convergence stream comes last: two links cannot drain one cell a cycle, so its gap stays
-# (design review T1, listed in signoff/pending)
 own-checks: four-state random-start check-slvt check-floorplan-plane check-floorplan-top check-floorplan-negative \
     check-floorplan-negative-top check-flow-negative flat-timing flat-timing-negative scan-shift
 	$(MAKE) check-convergence
-	$(MAKE) check-convergence-line-rate
 
 # The link-weight ECO, signed off after the frozen design, with its own checks
 eco-checks: equiv-eco-plane scan-shift-eco flat-timing-eco eco-reset-runs
 
 signoff-eco: signoff-eco-top eco-checks
 
+# The line-rate convergence stream comes last: two links cannot drain one cell a cycle, so its gap stays
+# (design review T1, listed in signoff/pending)
 signoff: signoff-top own-checks signoff-eco
+	$(MAKE) check-convergence-line-rate
 
 # Small picture of the routed top for the README
 .PHONY: readme-picture
