@@ -1,0 +1,78 @@
+Clean sign-off run
+==================
+
+``make signoff`` runs from a fresh clone with an empty ``build/`` folder, at
+``SIGNOFF_THREADS=4`` and ``FLOW_THREADS=8``:
+
+.. code-block:: sh
+
+   git clone ... repo && cd repo && mkdir ../build && ln -s ../build build
+   make signoff SIGNOFF_THREADS=4 FLOW_THREADS=8
+
+The frozen design's run before the rank count is recorded in *Clean sign-off
+run of the frozen design*.
+
+clean-2: the rank count, before its figures were recorded
+---------------------------------------------------------
+
+Commit 05f305e, the first clean run of the rank-count RTL. It took 45 minutes
+and stopped after the top's sign-off run:
+
+::
+
+   SIGNOFF PASS kanoite_plane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL kanoite_spr (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+   fail cell_area_um2: 6811.3, recorded as 5850.6 (within 117)
+   fail setup_slack_ns: 0.031607, recorded as 0.054276 (within 0.0178)
+   fail synth_cells: 24388, recorded as 17351 (within 347)
+
+Every check of the top passed but the comparison with the recorded figures,
+which were those of the frozen RTL: the rank count moved the spine's cells, area,
+wire length and setup slack. The figures were then recorded from whole runs of
+both levels and both builds on the layouts of commit 2c2380f, with
+``SIGNOFF_ARGS=--record``, and committed. Between the two runs the plane's routed
+timing views were changed to read its extracted parasitics, and the final stage
+to open the routed repair stage, so clean-2's top is not the one released.
+
+record-1: whole sign-off runs that renewed the recorded figures
+----------------------------------------------------------------
+
+On the layouts that the flow of commit 2c2380f built stage by stage, the sign-off
+command ran whole on each level of both builds, one run at a time, with
+``--record`` (``make signoff-plane``, then the top, then ``make signoff-eco-top``,
+which runs the ECO plane first):
+
+::
+
+   SIGNOFF PASS kanoite_plane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kanoite_spr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kanoite_plane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kanoite_spr_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+================================  ==========  ==========  ==========  ==========
+Figure                            plane       top         ECO plane   ECO top
+================================  ==========  ==========  ==========  ==========
+Setup slack at SS                 +69.8 ps    +27.0 ps    +58.4 ps    +27.0 ps
+Hold slack at FF                  +12.6 ps    +10.0 ps    +11.3 ps    +10.0 ps
+Static IR drop                    0.88%       1.52%       0.88%       1.52%
+Synthesized cells                 9,307       24,388      9,382       24,388
+Power, workload                   83.2 mW     364.1 mW    83.2 mW     364.3 mW
+================================  ==========  ==========  ==========  ==========
+
+The top's worst setup path runs from the stage-1 source select of the rank unit
+through the skid's row mux and a pairwise subtract:
+
+::
+
+   0.026968 ns (at least 0), u_spine.u_rank.source_select[0]$_DFF_P_/QN to u_spine.u_rank.stage_order[212]$_DFF_P_/D
+
+The ECO's frozen checks found no change of the kept items, and its goals held:
+
+::
+
+   goals: 162 (at most 270), 60 (at most 135), 3 (at most 70), 1 (at most 13), 394 (at most 735)
+
+The project's own checks on the same layouts passed: flat timing of both builds
+(44 sections each, and the clock at the port registers), the spread-load drop
+check, the SLVT shares, the ECO's equivalence check and its scan shift through
+every chain (2,661 flops in the plane, 21,105 at the top).
