@@ -24,3 +24,7 @@ top-route-6,kanoite_spr,globalroute,-199.0,-33381.1,not run,stopped,not run,not 
 top-route-7,kanoite_spr,globalroute,-46.7,-2194.4,not run,6,not run,not kept,9cc86a8-dirty
 top-route-8,kanoite_spr,final,24.0,0.0,9.60,0,0,42950,b99e498
 top-route-9,kanoite_spr,final,19.9,0.0,9.60,0,0,42963,785bd12-dirty
+record-1 plane,kanoite_plane,signoff,69.8,0.0,12.65,0,0,4925,2c2380f
+record-1 top,kanoite_spr,signoff,27.0,0.0,9.96,0,0,42963,2c2380f
+record-1 eco plane,kanoite_plane,signoff,58.4,0.0,11.33,0,0,4940,2c2380f
+record-1 eco top,kanoite_spr,signoff,27.0,0.0,9.96,0,0,42963,2c2380f
