@@ -46,7 +46,7 @@ check-early: ci-flow-plane synth-top
 # SLVT share of each level's netlist
 check-slvt: synth-plane synth-top
 
-ci: check-lock check-function ci-flow-plane equiv-plane check-early check-slvt
+ci: check-lock check-function check-convergence ci-flow-plane equiv-plane check-early check-slvt
 	@echo "ci: PASS"
 
 # Sign-off of every level from a clean build, then the project's own checks
