@@ -159,9 +159,9 @@ README names.
        to 1. Each cell that found both links masked fell back to the same stale
        row, and the tie chose the same link each time.
      - high, because balancing the links is the block's main job
-     - A fallback starts a new mask round, and later cells mask only the links
-       taken in the current round. The six cells take A, B, A, B, A, B. The
-       reference model has the same rule.
+     - At the time a fallback started a new mask round, and later cells
+       masked only the links taken in the current round. The rank count of S4
+       replaced the rounds, and the six cells still take A, B, A, B, A, B.
      - ``test=rank``
      - passes
    * - S4
