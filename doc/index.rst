@@ -16,3 +16,5 @@ at 1.125 GHz. It is described in these documents:
   pipeline and the credit protocol check, and what they leave out.
 - `Kanoite-SPR verification <verification.rst>`_ gives the testbench, its cases
   and the reference model.
+- The `Kanoite-SPR release notes <release.rst>`_ say what release 1.0 holds
+  and what it does not.

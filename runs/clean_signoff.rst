@@ -76,3 +76,30 @@ The project's own checks on the same layouts passed: flat timing of both builds
 (44 sections each, and the clock at the port registers), the spread-load drop
 check, the SLVT shares, the ECO's equivalence check and its scan shift through
 every chain (2,661 flops in the plane, 21,105 at the top).
+
+clean-3: both builds from a clean checkout
+------------------------------------------
+
+Commit a50c400, ``make -k signoff SIGNOFF_THREADS=4 FLOW_THREADS=8`` from a fresh
+clone with an empty ``build/`` folder. It took 89 minutes and rebuilt the frozen
+design and the ECO build at both levels, with the sign-off command run whole on
+all four and the project's own checks of both builds:
+
+::
+
+   SIGNOFF PASS kanoite_plane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kanoite_spr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kanoite_plane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kanoite_spr_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   make[1]: *** [tb/bench.mk:122: check-convergence-line-rate] Error 1
+
+The routed plane and top are those of record-1, byte for byte, so the figures
+of record-1 above stand for this run, and the record check passed at every
+level. The lock check is not applicable in a clone without the locked limits
+beside it. The project's own checks passed: the reset runs of both builds, the
+SLVT shares (plane 1.0%, spine 21.8%), the floorplan checks and their negative
+tests, the flow's negative tests, flat timing of both builds with the clock at
+the port registers, the scan shift simulation of both builds, the spread-load
+drop check and its negative test, the convergence check on the R1 streams and
+the ECO's equivalence check. The line-rate convergence stream ran last and
+failed, as listed in the pending items (design review T1).

@@ -28,3 +28,8 @@ record-1 plane,kanoite_plane,signoff,69.8,0.0,12.65,0,0,4925,2c2380f
 record-1 top,kanoite_spr,signoff,27.0,0.0,9.96,0,0,42963,2c2380f
 record-1 eco plane,kanoite_plane,signoff,58.4,0.0,11.33,0,0,4940,2c2380f
 record-1 eco top,kanoite_spr,signoff,27.0,0.0,9.96,0,0,42963,2c2380f
+clean-2 top,kanoite_spr,signoff (record failed),31.6,0.0,9.49,0,0,not kept,05f305e
+clean-3 plane,kanoite_plane,signoff,69.8,0.0,12.65,0,0,4925,a50c400
+clean-3 top,kanoite_spr,signoff,27.0,0.0,9.96,0,0,42963,a50c400
+clean-3 eco plane,kanoite_plane,signoff,58.4,0.0,11.33,0,0,4940,a50c400
+clean-3 eco top,kanoite_spr,signoff,27.0,0.0,9.96,0,0,42963,a50c400
