@@ -103,3 +103,9 @@ the port registers, the scan shift simulation of both builds, the spread-load
 drop check and its negative test, the convergence check on the R1 streams and
 the ECO's equivalence check. The line-rate convergence stream ran last and
 failed, as listed in the pending items (design review T1).
+
+After the run, ``make handoff`` and ``make handoff-eco`` in the same clone
+collected 34 files each into ``build/handoff`` and ``build/handoff_eco``: both
+levels' GDS, abstracts, timing views at SS, TT and FF, netlists, SPEF,
+stand-alone constraints of both modes and port budgets, with the flat timing
+reports, the run records and the documents.
