@@ -4,8 +4,9 @@ Kanoite-SPR release notes
 Release 1.0
 -----------
 
-Release 1.0 is the fabric cell sprayer with the link-weight change. Its design is that of commit a50c400, whose ``make signoff`` run from a fresh
-clone, with an empty build folder (run clean-3), rebuilt both levels of the
+Release 1.0 is the fabric cell sprayer with the link-weight change. Its design
+is that of commit a50c400, whose ``make signoff`` run from a fresh clone, with
+an empty build folder (run clean-3), rebuilt both levels of the
 frozen design and of the ECO build and ended in SIGNOFF PASS on all four. Later
 commits change only documents and run records. You get from it:
 
