@@ -17,6 +17,7 @@ include tb/bench.mk
 include model/murphi/model.mk
 include scripts/scan.mk
 include scripts/ir.mk
+include scripts/slvt.mk
 
 .PHONY: help ci check-lock check-function check-early check-slvt signoff signoff-plane signoff-top own-checks \
     eco-checks signoff-eco
