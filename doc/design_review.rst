@@ -188,9 +188,11 @@ README names.
        converge did not hold
      - The interface and the specification now say that a link far below
        takes every cell while its queue has a free row, and that the counts
-       converge when the links drain the traffic offered to them. No rule that
-       keeps every freed row in use can close the gap at line rate, so none is
-       changed.
+       converge when the links drain the traffic offered to them. Eligibility
+       keeps every freed row in use, because a link that stops returning
+       credits must not stall the ingress pipe, and no rule that keeps both
+       links busy can close the gap at line rate, so none is changed. This is
+       settled, and no further rule is planned.
      - ``make check-convergence`` (steady streams), ``make
        check-convergence-line-rate``
      - the line-rate stream keeps its gap, listed in the pending items

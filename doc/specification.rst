@@ -216,7 +216,12 @@ and a link far below the others takes every cell until it has caught up, as
 long as its queue has a free row. The counts of the reachable links therefore
 converge when the links drain the traffic offered to them. Links that cannot
 drain it fill their queues, each freed row then goes to the next cell, and a gap
-between them closes only by halving. After a halve, the few cells whose rows
+between them closes only by halving. That outcome is settled (design review,
+T1). Eligibility keeps every freed row in use, because a link that stops
+returning credits must not stall the ingress pipe, and no rule that keeps both
+links busy can close a count gap at line rate. The line-rate stream of two links
+(``make check-convergence-line-rate``) therefore stays a listed miss with its
+figure. After a halve, the few cells whose rows
 were formed before it rank unhalved counts and can take a link that is up to
 half their increments above the lowest. The selection rule is given in the
 Kanoite-SPR interface, Link selection.
