@@ -277,6 +277,55 @@ sequence tables follow it in whole macros:
 
 Only 256 gives the 41 macros of the plan.
 
+Macro and beat register enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro read or a register load costs power even when nothing uses its result,
+and the Power section assumes 1.5 mW for each macro. The enables are therefore
+part of the design. A macro is read or written, and the beat register in front
+of a cell bank is loaded, only in these cycles. E+n are the edges of a cell in
+the Kanoite-SPR interface, Pipeline timing, and the walk edges are those of its
+Reset section.
+
+==============================  =====================================================
+Event                           When
+==============================  =====================================================
+Beat register of bank b loads   At E+9 of a cell granted to a link L of this plane
+                                (``gnt_valid`` and ``gnt_hit``), with beat b of
+                                ``cel_data``. It is cleared at every edge while the
+                                plane is in reset and holds at all other edges.
+Cell bank written               At E+10 of the same cell, all eight banks at row
+                                32L + the queue tail of L, with the beat registers
+                                as data
+Cell bank read                  Bank (t + 2L) mod 8 in cycle t for link L, while L
+                                sends a cell, at row 32L + its queue head. L starts
+                                at its bank-0 slot when its queue holds a cell and
+                                its credit counter is above 0, and reads banks 0 to 7
+                                on eight consecutive edges.
+Count macro read                At E+3 of a lookup, the macro of the destination in
+                                every plane. At an access to a count register, the
+                                macro of the destination in the addressed plane.
+Count macro written             Both macros at the walk, row r at edge 5 + r. At E+10
+                                of a grant with ``gnt_hit`` or ``gnt_halve``, the
+                                macro of the destination. One edge after the read of
+                                a count register write, the macro that was read.
+==============================  =====================================================
+
+Macro m of the count table holds destinations 128m to 128m + 127 at row d mod
+128. The four banks that no link owns in a cycle (the other parity) are not
+read. A grant that reached the plane's grant register before its reset is still
+written at the next edge, and a reset drops the queued cells, whose rows are
+never read.
+
+These rules give the following at the pins of the macros, where the testbench
+checks them (Kanoite-SPR verification, Checks made by the testbench alone):
+
+- A bank's write data changes only at an edge that is followed by a write, or to
+  zero in reset. It is zero at every edge of the walk.
+- The eight banks of a plane write the same row at the same edges.
+- A bank reads a row at most once for each write of that row.
+- At most one count macro of a plane reads at an edge.
+
 Budgets
 -------
 
