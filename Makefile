@@ -19,7 +19,7 @@ include scripts/scan.mk
 include scripts/ir.mk
 include scripts/slvt.mk
 
-.PHONY: help ci check-lock check-function check-early check-slvt signoff signoff-plane signoff-top own-checks \
+.PHONY: help ci check-lock check-function check-early check-slvt check-eco-weights signoff signoff-plane signoff-top own-checks \
     eco-checks signoff-eco
 
 help:
@@ -47,7 +47,11 @@ check-early: ci-flow-plane synth-top
 # SLVT share of each level's netlist
 check-slvt: synth-plane synth-top
 
-ci: check-lock check-function check-convergence ci-flow-plane equiv-plane check-early check-slvt
+# Weight streams, undercount and largest count of the ECO build, on its patched copy
+check-eco-weights:
+	$(MAKE) -f eco/cases.mk eco-weights
+
+ci: check-lock check-function check-convergence ci-flow-plane equiv-plane check-early check-slvt check-eco-weights
 	@echo "ci: PASS"
 
 # Sign-off of every level from a clean build, then the project's own checks

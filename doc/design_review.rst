@@ -204,8 +204,9 @@ README names.
      - Kept as planned: the spine's rank count adds 64 bytes for a cell in
        flight ahead whatever the weight, because the change lands on the plane
        alone. The interface (Link weights) states the bound of the error, at
-       most 3,584 bytes, and that it ends as the cells write back. See W1.
-     - ``test=rank`` of the ECO build
+       most 2,240 bytes with five cells ahead, and that it ends as the cells
+       write back. See W1.
+     - ``test=rank`` and ``test=halve`` of the ECO build
      - as W1
    * - T3
      - Counts 32,800 and 32,900 and six back-to-back cells. The first halves
@@ -258,7 +259,9 @@ README names.
      - medium
      - Accepted and stated with its bound in the interface (Link weights). The
        long-run share of each link follows its weight.
-     - ``test=rank`` of the ECO build (share of a weight-1 link)
+     - ``test=rank`` and ``test=halve`` of the ECO build (shares of streams at
+       weights 0 to 3 over 2, 4 and 16 links, and bursts that reach the
+       undercount bound at five cells ahead)
      - passes in the ECO build
    * - W2
      - A data cell accepted behind a configuration cell that writes a weight,

@@ -393,13 +393,17 @@ These rules complete the change:
   the edge at which the plane reads the weight cannot be seen at the pins.
 - The spine does not know the weights. Its rank count adds 64 bytes for each
   cell in flight ahead whatever the weight, so during a burst it undercounts a
-  link of weight w by (64 << w) - 64 bytes for each such cell, at most 3,584
-  bytes with eight cells ahead at weight 3. Same-destination cells in flight
-  together can then take a weighted link ahead of a less loaded one. The
-  counts themselves are exact, so the error ends as those cells write back,
-  and the long-run share of each link follows its weight. This is accepted,
-  because the change lands on the plane alone. The halve rule covers the
-  largest increment (see the specification, Halve margin).
+  link of weight w by (64 << w) - 64 bytes for each such cell that took the
+  link. Same-destination cells in flight together can then take a weighted
+  link ahead of a less loaded one. At most five cells are in flight ahead,
+  because a hold stops issue as well (see Pipeline timing), so the undercount
+  is at most 2,240 bytes, with five cells ahead at weight 3. The halve margin
+  of the specification allows for eight, which would give 3,584 bytes.
+  The counts themselves are exact, so the error ends as those cells write
+  back, and the long-run share of each link follows its weight (see Shares of
+  a stream below). This is accepted, because the change lands on the plane
+  alone. The halve rule covers the largest increment (see the specification,
+  Halve margin).
 - The examples of Link selection, and every figure of 64 bytes for a grant,
   assume every weight at 0.
 - With every weight at 0 the ECO build behaves exactly as the frozen build.
@@ -409,6 +413,53 @@ These rules complete the change:
 - The weights return to 0 at every reset, with the rest of the plane. No
   configuration cell is accepted before the reset walk ends, so the first
   access after a reset finds every weight at 0.
+
+Shares of a stream. Take a stream of cells to one destination that its links
+drain, so that no queue of its reach fills and every cell takes the reachable
+link of the lowest rank count. A link of weight w then carries 2^-w / S of the
+cells, where S is the sum of 2^-w over the reach, so that every link of the
+reach reaches the same count. A link sends at most one cell in 8 cycles, so a
+stream of one cell every s cycles is drained when
+
+.. code-block:: text
+
+   8 x 2^-wmin <= s x S
+
+with wmin the least weight of the reach. Sixteen links with four of each weight
+(S = 7.5) drain one cell every 2 cycles but not one a cycle, which needs S of at
+least 8 with a link at weight 0, for example eight links at weight 0. Two links
+of different weights need at least 6 cycles between cells. Where the links
+cannot drain the stream, their queues fill and a gap between their counts can
+stay, as in the second example of Link selection.
+
+How far the shares can stray follows from the undercount. For a cell of the
+stream, let T(l) be the count of link l with the increments of every earlier
+cell of the stream, in flight or not, and n(l) the number of its cells in
+flight ahead that took l. The cell ranks l at T(l) - U(l), with the undercount
+U(l) = n(l) x ((64 << w(l)) - 64), and takes a link c of the least rank count.
+So T(c) is at most U(c) above the least count of the reach, and a cell never
+takes a link further above the least than its own undercount. The grant then
+adds 64 << w(c). With at most k cells in flight ahead, and counts that start
+within B of each other, no count rises more than
+
+.. code-block:: text
+
+   B = max over the reach of ((k + 1) x (64 << w) - 64 x k) bytes
+
+above the least. Counted in cells, the number of cells of link l times 2^w(l)
+differs between two links of the reach by at most B / 64, which is the
+tolerance of the shares. Without a hold, k is the number of cells of the
+stream issued in the five cycles before a cell, so one cell every s cycles gives
+k = 5 / s, rounded down:
+
+==================  ==  ============================================
+Stream              k   Tolerance for the largest weight 0, 1, 2, 3
+==================  ==  ============================================
+One cell a cycle    5   1, 7, 19, 43
+One in 2 cycles     2   1, 4, 10, 22
+One in 3 to 5       1   1, 3, 7, 15
+One in 6 or more    0   1, 2, 4, 8
+==================  ==  ============================================
 
 Plane partition ports (``kanoite_plane``)
 -----------------------------------------

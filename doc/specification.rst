@@ -408,10 +408,16 @@ it too.
 
 The cells in flight ahead were issued earlier and had not written back when the
 row was formed. They sit in the pipeline from issue (edge E+1) to write-back
-(edge E+10), which has nine stages, one of them the cell's own. During a hold,
-issue stops, and the lookups still in the planes land in the skid, so the
-number does not grow. At most eight cells are
-therefore in flight ahead. Without a hold there are five.
+(edge E+10), which has nine stages, one of them the cell's own, so the margin
+below allows for eight.
+
+At most five occur, with or without a hold. A cell is decided on the sixth edge
+without a hold from its issue edge, and cells are issued only on such edges, so
+a cell issued six or more of them before another has been decided by the
+other's issue edge and is not in flight ahead of it. The in-flight table asserts
+this bound in every RTL run, and the ECO build's ``test=halve`` reaches five
+cells ahead at weight 3, behind a hold too, with a largest count of 35,839. The
+margin keeps eight, which no test can reach.
 
 With the largest increment that the link weight can give (512 bytes):
 

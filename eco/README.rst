@@ -10,12 +10,13 @@ build it:
 File               Contents
 =================  ==============================================================
 ``rtl.patch``      The RTL change, for ``patch -p1`` from the repository root
-``model.patch``    The reference model with the weights, and the weight parts of the
-                   case generator
-``tb.patch``       The testbench's share check and its choice of case folder
+``model.patch``    The reference model with the weights and the cells in flight ahead
+                   of each cell, and the weight parts of the case generator
+``tb.patch``       The testbench's stream check (rank rule, undercount and shares) and
+                   its choice of case folder
 ``eco.mk``         Rules of the ECO build, included after ``flow/route.mk``
 ``cases.mk``       Rules that generate the ECO cases in the patched copy and run the
-                   testbench there
+                   testbench there, every run or only the runs with weight streams
 =================  ==============================================================
 
 Building the ECO
@@ -97,7 +98,9 @@ of that level, and its goals bound what the change may cost. The plane's list of
 exceptions names the cells that the ECO stage reports in
 ``eco/reports/frozen_cells.rpt``, so renew it whenever the patch or the frozen
 plane changes. The ECO's testbench runs read the cases that ``cases.mk`` generates in the
-patched copy (``+cases=build/eco/tree/tests/cases``). The top is compared with
+patched copy (``+cases=build/eco/tree/tests/cases``). ``make -f eco/cases.mk eco-weights``
+builds the copy and runs only ``test=rank`` and ``test=halve``, which carry the weight
+streams, in a time that suits CI. The top is compared with
 its frozen database before fill,
 because its final DEF is the frozen one byte for byte when it needs no change,
 and sign-off does not compare a layout with itself.

@@ -7,11 +7,12 @@
 # The ECO cases are not committed: they are generated in the tree by its patched model.
 
 PYTHON ?= python3
-ECO_TREE ?= build/eco/tree
+ECO_BUILD ?= build/eco
+ECO_TREE ?= $(ECO_BUILD)/tree
 ECO_BENCH_DIR ?= build/tb
 ECO_CASE_SOURCES = $(addprefix $(ECO_TREE)/model/,gen_cases.py kanoite_model.py)
 
-.PHONY: eco-cases eco-bench
+.PHONY: eco-cases eco-bench eco-weights
 
 # Regenerate every case of the tree
 $(ECO_TREE)/$(ECO_BENCH_DIR)/cases.stamp: $(ECO_CASE_SOURCES)
@@ -29,3 +30,13 @@ eco-cases: $(ECO_TREE)/$(ECO_BENCH_DIR)/cases.stamp
 # Every run of the bench on the patched RTL and cases
 eco-bench: eco-cases
 	$(MAKE) --no-print-directory -C $(ECO_TREE) -f tb/bench.mk bench BENCH_DIR=$(ECO_BENCH_DIR) PYTHON=$(PYTHON)
+
+# The runs that carry the weight streams and shares, from the tree up, short enough for CI
+# Only these cases are generated and run, and the tree's other cases are left as they were.
+ECO_WEIGHT_CASES ?= rank halve
+
+eco-weights:
+	@$(MAKE) --no-print-directory eco-tree ECO_BUILD=$(ECO_BUILD) ECO_TREE=$(ECO_TREE)
+	cd $(ECO_TREE) && $(PYTHON) model/gen_cases.py $(ECO_WEIGHT_CASES)
+	$(MAKE) --no-print-directory -C $(ECO_TREE) -f tb/bench.mk bench BENCH_DIR=$(ECO_BENCH_DIR) PYTHON=$(PYTHON) \
+	    BENCH_RUNS="$(addprefix test=,$(ECO_WEIGHT_CASES))"

@@ -8,41 +8,44 @@
  
  # Faults of the protocol models' must-fail runs, put into the model so that a
  # protocol case can be seen to tell the faulty design from the correct one.
-@@ -106,6 +107,16 @@
+@@ -106,6 +107,17 @@
  
  
  @dataclass
 +class Share:
 +    dest: int
 +    on: int
-+    link: int = 0
-+    weight: int = 0
-+    others: int = 0
-+    slack: int = 0
++    weights: tuple = ()
++    ahead: int = 0
++    head_link: int = 0
++    head: int = 0
++    reach: int = 0
 +
 +
 +@dataclass
  class End:
      pass
  
-@@ -141,7 +152,7 @@
+@@ -141,7 +153,7 @@
      __slots__ = ("id", "kind", "dest", "seed", "tag", "beats", "accept_n", "accept_e",
                   "accept_g", "load", "issue", "due", "rank1", "row", "reach", "first_try",
                   "decide", "grant", "link", "halve", "fate", "seq", "start_e",
 -                 "start_n", "ready", "deliver_n", "cmds", "offer_n")
-+                 "start_n", "ready", "deliver_n", "cmds", "offer_n", "weights")
++                 "start_n", "ready", "deliver_n", "cmds", "offer_n", "weights", "ahead", "after")
  
      def __init__(self, number, kind, dest, seed, tag=0, beats=()):
          self.id = number
-@@ -161,6 +172,7 @@
+@@ -161,6 +173,9 @@
          self.start_e = self.start_n = self.ready = self.deliver_n = None
          self.cmds = []
          self.offer_n = None
 +        self.weights = None
++        self.ahead = ()
++        self.after = None
  
  
  def is_range_drop(dest):
-@@ -223,6 +235,7 @@
+@@ -223,6 +238,7 @@
          self.credit_sampled = None
          self.overflow = [0] * PLANES
          self.hold_limit = HOLD_LIMIT
@@ -50,7 +53,7 @@
          self.drops = {"range": 0, "reach": 0, "hold": 0}
          self.fifo = deque()
          self.causes = {}
-@@ -246,6 +259,8 @@
+@@ -246,6 +262,8 @@
              return 0
          if local == 0x600:
              return self.overflow[plane]
@@ -59,7 +62,7 @@
          if 0x610 <= local < 0x614:
              return self.credit[4 * plane + local - 0x610]
          if 0x620 <= local < 0x624:
-@@ -264,6 +279,8 @@
+@@ -264,6 +282,8 @@
              self.reach[local] = value
          elif local == 0x600:
              self.overflow[plane] = 0
@@ -68,7 +71,7 @@
          elif 0x800 <= local:
              dest, link = divmod(local - 0x800, 4)
              if dest < DEST_ENTRIES:
-@@ -458,6 +475,7 @@
+@@ -458,6 +478,7 @@
          cell.issue = e
          cell.due = self.moves + 5
          cell.seq = self.seqn.get(cell.dest, 0)
@@ -76,16 +79,25 @@
          self.seqn[cell.dest] = (cell.seq + 1) & 0xFFFF
          self.snapshots.setdefault(e + 3, []).append(cell)
          self.rankq.append(cell)
-@@ -575,7 +593,7 @@
+@@ -519,6 +540,7 @@
+ 
+         # rank counts, then the eligible link of the lowest
+         counted = [x for x in ahead if not (self.fault == "direct_term" and x is self.previous)]
++        cell.ahead = tuple((x.link, x.weights[x.link]) for x in counted)
+         rank = list(cell.row)
+         for x in counted:
+             rank[x.link] += CELL_BYTES
+@@ -575,7 +597,8 @@
          if cell.halve:
              for link in range(LINKS):
                  row[link] >>= 1
 -        row[cell.link] = (row[cell.link] + CELL_BYTES) & 0xFFFF
 +        row[cell.link] = (row[cell.link] + (CELL_BYTES << cell.weights[cell.link])) & 0xFFFF
++        cell.after = row[cell.link]
          before[dest] = list(self.row(dest))
          self.counts[dest] = row
          if self.fault != "pending_forward":
-@@ -873,7 +891,7 @@
+@@ -873,7 +896,7 @@
                      rst_level = 1
                      opi += 1
                      op_state = None
@@ -96,15 +108,17 @@
                  if op.on:
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -10,8 +10,9 @@
+@@ -9,9 +9,10 @@
+ 
  sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
  
- from kanoite_model import (BASE, CONFIG_DEST, DEST_ENTRIES, FAULTS, LINK_CLEAR_EDGE, LINKS,  # noqa: E402
+-from kanoite_model import (BASE, CONFIG_DEST, DEST_ENTRIES, FAULTS, LINK_CLEAR_EDGE, LINKS,  # noqa: E402
 -                           RECEIVER_ACTIONS, Cell, Config, Drain, End, Mark, Measure, Receiver,
 -                           Reset, Response, Stall, Timing, TimingError, Wait, resolutions, simulate)
-+                           RECEIVER_ACTIONS, WEIGHT_ADDRESS, Cell, Config, Drain, End, Mark, Measure,
-+                           Receiver, Reset, Response, Share, Stall, Timing, TimingError, Wait,
-+                           resolutions, simulate)
++from kanoite_model import (BASE, CELL_BYTES, CONFIG_DEST, DEST_ENTRIES, FAULTS, LINK_CLEAR_EDGE,  # noqa: E402
++                           LINKS, QUEUE_ROWS, RECEIVER_ACTIONS, WEIGHT_ADDRESS, WINDOW, Cell, Config,
++                           Drain, End, Mark, Measure, Receiver, Reset, Response, Share, Stall, Timing,
++                           TimingError, Wait, resolutions, simulate)
  
  ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
  CASES = os.path.join(ROOT, "tests", "cases")
@@ -117,7 +131,7 @@
  
  
  # register addresses and commands
-@@ -1057,10 +1058,309 @@
+@@ -1057,10 +1058,450 @@
  }
  
  
@@ -229,41 +243,182 @@
 +
 +def weights_share(c, hand):
 +    weights_start(c)
-+    share_stream(c, hand, 72, 9, [2, 14], 400, gap=4)
-+    share_stream(c, hand, 73, 6, [1, 8, 11, 15], 720, gap=1)
++    stream(c, hand, 72, {9: 1, 2: 0, 14: 0}, 400, gap=4)
++    stream(c, hand, 73, {6: 1, 1: 0, 8: 0, 11: 0, 15: 0}, 720, gap=1)
 +
 +
-+def share_stream(c, hand, dest, weighted, others, count, gap):
-+    """A stream that the links drain, so every link stays eligible. The spine ranks a cell
-+    in flight ahead at 64 bytes, which undercounts the weight-1 link by 64 bytes for each,
-+    so the counts stay within 128 bytes plus 64 for each cell in flight ahead."""
-+    # a cell is in flight ahead when it was issued within the five cycles before
-+    ahead = 5 // (gap + 1)
-+    slack = 2 + ahead
-+    c.set_reach(dest, links(weighted, *others))
-+    set_weights(c, {weighted: 1})
++# streams of one destination over weighted links
++
++# The halve margin of the specification: a row count of 32,767, eight cells in flight
++# ahead at 512 bytes and the cell's own 512 bytes.
++MARGIN = 0x7FFF + 9 * (CELL_BYTES << 3)
++
++
++def drained(weights, gap):
++    """A link sends one cell in 8 cycles and takes 2^-w / sum(2^-w) of the cells, so one
++    cell every gap + 1 cycles is drained when 8 * 2^-wmin <= (gap + 1) * sum(2^-w)."""
++    least = min(weights.values())
++    return 8 << (3 - least) <= (gap + 1) * sum(1 << (3 - w) for w in weights.values())
++
++
++def tolerance(weights, ahead):
++    """Spread of cells x 2^w over the links, from equal counts, in 64-byte units."""
++    return max(((ahead + 1) << w) - ahead for w in weights.values())
++
++
++def stream(c, hand, dest, weights, count, gap, head=None):
++    """Cells of one destination over links of the given weights, at one every gap + 1
++    cycles. A burst shorter than a queue, or a stream that the links drain, leaves every
++    queue a free row, so each cell takes the link of the least rank count. head gives a
++    link and the 64-byte units by which it starts above the others."""
++    if count > QUEUE_ROWS and not drained(weights, gap):
++        raise SystemExit("destination %d: one cell in %d cycles outruns links %s" % (dest, gap + 1, weights))
++    ahead = min(WINDOW // (gap + 1), count - 1)
++    head_link, head_units = head or (0, 0)
++    chosen = sorted(weights)
++    c.config([wr(weight_address(link), weights.get(link, 0)) for link in range(LINKS)])
++    c.set_reach(dest, links(*chosen))
++    if head:
++        c.config([wr(count_address(dest, head_link), head_units * CELL_BYTES)])
 +    c.drain(8)
-+    c.ops.append(Share(dest, 1))
++    c.ops.append(Share(dest, 1, tuple(weights.get(link, 0) for link in range(LINKS)), ahead, head_link,
++                       head_units))
 +    c.cells([dest] * count, gap)
 +    c.drain(40)
-+    c.ops.append(Share(dest, 0, weighted, 1, links(*others), slack))
-+    c.read_counts(dest, [weighted] + others)
-+    set_weights(c, {weighted: 0})
-+    hand.append(lambda result: share_bound(result, dest, weighted, others, slack))
++    c.ops.append(Share(dest, 0, reach=links(*chosen)))
++    c.read_counts(dest, chosen)
++    hand.append(lambda result: stream_rule(result, dest, weights, ahead, head_link, head_units, gap))
 +
 +
-+def share_bound(result, dest, weighted, others, slack):
-+    stream = [cell for cell in result.cells if cell.dest == dest]
-+    taken = {link: sum(1 for cell in stream if cell.link == link) for link in [weighted] + others}
-+    held = sum(1 for cell in stream if cell.decide != cell.first_try)
-+    if held:
-+        return "%d cells of destination %d held, so the stream outruns its links" % (held, dest)
-+    if sum(taken.values()) != len(stream):
-+        return "cells of destination %d left its links" % dest
-+    shares = [2 * taken[weighted]] + [taken[o] for o in others]
-+    if max(shares) - min(shares) > slack:
-+        return "destination %d takes %d cells on link %d at weight 1 and %s on links %s, more than %d apart" % (
-+            dest, taken[weighted], weighted, shares[1:], others, slack)
++def stream_rule(result, dest, weights, ahead, head_link, head_units, gap):
++    """Each cell against the undercount of the interface, then the spread of the stream."""
++    cells = [cell for cell in result.cells if cell.dest == dest]
++    units = {link: 0 for link in weights}
++    if head_units:
++        units[head_link] = head_units
++    most = 0
++    largest_under = 0
++    largest_excess = 0
++    for cell in cells:
++        if cell.decide != cell.first_try:
++            return "cell %d of destination %d held, so the stream outruns its links" % (cell.id, dest)
++        if cell.halve or cell.link not in weights:
++            return "cell %d of destination %d halves or leaves its links" % (cell.id, dest)
++
++        # the count with every earlier grant, from the row and the cells in flight ahead
++        counts = {}
++        under = {}
++        for link in weights:
++            taken = [w for x, w in cell.ahead if x == link]
++            counts[link] = cell.row[link] + sum(CELL_BYTES << w for w in taken)
++            under[link] = sum((CELL_BYTES << w) - CELL_BYTES for w in taken)
++            if counts[link] != units[link] * CELL_BYTES:
++                return "cell %d: row and cells ahead give %d bytes on link %d, the earlier grants %d" % (
++                    cell.id, counts[link], link, units[link] * CELL_BYTES)
++        excess = counts[cell.link] - min(counts.values())
++        if excess > under[cell.link]:
++            return "cell %d takes link %d %d bytes above the least, its undercount is %d" % (
++                cell.id, cell.link, excess, under[cell.link])
++        most = max(most, len(cell.ahead))
++        largest_under = max(largest_under, max(under.values()))
++        largest_excess = max(largest_excess, excess)
++        units[cell.link] += 1 << weights[cell.link]
++        if cell.after != units[cell.link] * CELL_BYTES:
++            return "cell %d leaves %d bytes on link %d, the grants add up to %d" % (
++                cell.id, cell.after, cell.link, units[cell.link] * CELL_BYTES)
++
++    if most != ahead:
++        return "destination %d has up to %d cells in flight ahead, the stream is built for %d" % (dest, most, ahead)
++    spread = max(units.values()) - min(units.values())
++    if spread > tolerance(weights, ahead):
++        return "destination %d spreads by %d units of 64 bytes, the tolerance is %d" % (
++            dest, spread, tolerance(weights, ahead))
++    shares = " ".join("%d:%d:%d" % (link, weights[link], sum(1 for cell in cells if cell.link == link))
++                      for link in sorted(weights))
++    print("    destination %d: %d cells, one in %d cycles, up to %d ahead, link:weight:cells %s, spread %d of %d, "
++          "largest undercount %d, largest excess %d" % (dest, len(cells), gap + 1, most, shares, spread,
++                                                         tolerance(weights, ahead), largest_under, largest_excess),
++          flush=True)
++    return None
++
++
++def weights_streams(c, hand):
++    weights_start(c)
++
++    # two links, weight 3 beside weight 0
++    stream(c, hand, 84, {3: 0, 12: 3}, 300, gap=7)
++
++    # four links, one of each weight
++    stream(c, hand, 85, {1: 2, 6: 0, 10: 3, 15: 1}, 400, gap=4)
++
++    # sixteen links, four of each weight
++    stream(c, hand, 86, {link: (link + link // 4) % 4 for link in range(LINKS)}, 600, gap=1)
++
++    # sixteen links at one cell a cycle, which needs eight of them at weight 0
++    line_rate = [0, 1, 0, 2, 0, 3, 0, 1, 0, 2, 0, 0, 1, 0, 3, 2]
++    stream(c, hand, 87, dict(enumerate(line_rate)), 800, gap=0)
++
++
++def weights_bursts(c, hand):
++    weights_start(c)
++
++    # weight 3 beside weight 0 at equal counts: six back-to-back cells alternate
++    stream(c, hand, 88, {2: 3, 9: 0}, 6, gap=0)
++
++    # Link 2, 4 or 7 at weight w and a weight-0 link 320 bytes above it. The weighted link
++    # ranks lowest for six cells in a row, so the sixth has five cells in flight ahead on
++    # it and takes it 5 x ((64 << w) - 64) bytes above the other.
++    for dest, (low, high, weight) in zip((89, 90, 91), ((2, 9, 3), (4, 13, 2), (7, 8, 1))):
++        stream(c, hand, dest, {low: weight, high: 0}, 12, gap=0, head=(high, 5))
++
++
++def weights_margin(c, hand):
++    weights_start(c)
++    set_weights(c, {6: 3})
++    c.set_reach(80, links(6))
++
++    # six back-to-back cells from 32,767: the sixth has five cells in flight ahead
++    c.set_counts(80, [0x7FFF if link == 6 else 0 for link in range(LINKS)])
++    c.drain(8)
++    c.cells([80] * 6)
++    c.drain(40)
++    peak = 0x7FFF + 6 * (CELL_BYTES << 3)
++    hand_reads(c, hand, [(count_address(80, 6), peak)])
++    hand.append(lambda result: margin(result, 80, peak))
++
++    # The same behind a hold. The queue of link 6 is full, so the first cell holds with the
++    # five behind it issued. Six more follow the release while the queue is still nearly
++    # full, so they are issued one for each freed row.
++    c.drain(16)
++    c.receiver(links(6), "buffer", 0)
++    c.receiver(links(6), "stop")
++    c.reset(8)
++    set_weights(c, {6: 3})
++    c.set_reaches({81: links(6), 82: links(6)})
++    c.set_counts(82, [0x7FFF if link == 6 else 0 for link in range(LINKS)])
++    c.drain(8)
++    c.cells([81] * QUEUE_ROWS)
++    c.drain(16)
++    c.cells([82] * 6)
++    c.wait(10)
++    c.stall(30)
++    c.receiver(links(6), "pulses", QUEUE_ROWS + 16)
++    c.cells([82] * 6)
++    c.drain(64)
++    hand_reads(c, hand, [(count_address(82, 6), (peak >> 1) + 6 * (CELL_BYTES << 3))])
++    hand.append(lambda result: margin(result, 82, peak))
++
++
++def margin(result, dest, peak):
++    cells = [cell for cell in result.cells if cell.dest == dest]
++    most = max(len(cell.ahead) for cell in cells)
++    largest = max(cell.after for cell in cells)
++    held = sum(1 for cell in cells if cell.decide != cell.first_try)
++    if most != WINDOW or largest != peak or largest > MARGIN:
++        return "destination %d: %d cells in flight ahead at most and a largest count of %d, expected %d and %d" % (
++            dest, most, largest, WINDOW, peak)
++    print("    destination %d: %d cells, %d held, up to %d in flight ahead, largest count %d of the %d of the margin"
++          % (dest, len(cells), held, most, largest, MARGIN), flush=True)
 +    return None
 +
 +
@@ -387,7 +542,7 @@
 +# command takes twelve runs at most, so the parts join existing runs, each from its own reset.
 +WEIGHT_PARTS = {
 +    "rank": [weights_share],
-+    "halve": [weights_each, weights_halve],
++    "halve": [weights_each, weights_halve, weights_margin, weights_bursts, weights_streams],
 +    "config": [weights_registers, weights_in_flight],
 +    "reset": [weights_reset],
 +}
@@ -430,13 +585,16 @@
  
  
  # merging the resolutions
-@@ -1150,6 +1450,9 @@
+@@ -1150,6 +1591,12 @@
              words.append(code | op.late << 16 | op.length)
          elif isinstance(op, Measure):
              words.append(code | op.on)
++        elif isinstance(op, Share) and op.on:
++            packed = sum(weight << 2 * link for link, weight in enumerate(op.weights))
++            words.append(code | op.head << 52 | op.ahead << 48 | packed << 16 | op.head_link << 12
++                         | op.dest << 4 | 1)
 +        elif isinstance(op, Share):
-+            words.append(code | op.slack << 48 | op.others << 32 | op.weight << 20 | op.link << 16
-+                         | op.dest << 4 | op.on)
++            words.append(code | op.reach << 16 | op.dest << 4)
          else:
              words.append(code)
      return words
