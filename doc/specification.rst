@@ -226,8 +226,8 @@ were formed before it rank unhalved counts and can take a link that is up to
 half their increments above the lowest. The selection rule is given in the
 Kanoite-SPR interface, Link selection.
 
-At most eight cells are in flight ahead of a cell (see Halve margin), so a rank
-count is at most 65,535 + 512 and takes 17 bits. The terms of the cells ahead
+The Halve margin allows for eight cells in flight ahead of a cell, of which at
+most five occur, so a rank count is at most 65,535 + 512 and takes 17 bits. The terms of the cells ahead
 of the one directly ahead are known when the cell enters stage 1, from the
 table entries written as those cells left stage 2.
 

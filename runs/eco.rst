@@ -84,8 +84,12 @@ Not checked
 -----------
 
 - A link at weight 2 or 3 beside others under a sustained stream, and the
-  spine's undercount with more than two cells in flight ahead.
+  spine's undercount with more than two cells in flight ahead. Both were
+  checked later, in ``test=rank`` and ``test=halve`` of the ECO build
+  (Kanoite-SPR verification, Link weights), on this same layout.
 - Eight cells in flight ahead at weight 3: the model reaches five, so the
   largest count reached in the tests is 35,839 of the 37,375 that the halve
-  margin allows.
+  margin allows. Five was later shown to be the most that the pipeline
+  timing allows, with or without a hold (specification, Halve margin), so
+  the margin's eight cannot be reached by a test.
 - The scan chains were not rebalanced after the 24 new flops joined chain 2.
