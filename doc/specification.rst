@@ -414,8 +414,11 @@ below allows for eight.
 At most five occur, with or without a hold. A cell is decided on the sixth edge
 without a hold from its issue edge, and cells are issued only on such edges, so
 a cell issued six or more of them before another has been decided by the
-other's issue edge and is not in flight ahead of it. The in-flight table asserts
-this bound in every RTL run, and the ECO build's ``test=halve`` reaches five
+other's issue edge and is not in flight ahead of it. The count pipeline model
+checks the bound with seven cells to one destination through holds and a full
+skid, and fails when it is set to four (Kanoite-SPR protocol models, runs
+``count_one_row`` and ``count_four_ahead``). The in-flight table asserts it in
+every RTL run, and the ECO build's ``test=halve`` reaches five
 cells ahead at weight 3, behind a hold too, with a largest count of 35,839. The
 margin keeps eight, which no test can reach.
 
