@@ -1,6 +1,69 @@
 Kanoite-SPR release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 closes the test holes that 1.0 listed. Its design is that of commit
+323c040, whose ``make signoff`` run from a fresh clone, with an empty build
+folder (run clean-4), rebuilt both levels of the frozen design and of the ECO
+build and ended in SIGNOFF PASS on all four. The RTL, the patches of the RTL
+and the layouts are those of 1.0: the routed plane and top came out byte for
+byte as before, and so did every recorded figure. Later commits change only
+documents and run records.
+
+What changed from 1.0:
+
+- The specification states when each cell-buffer bank is read and written,
+  when each beat register loads and when each count macro is read and written
+  (Memories, Macro and beat register enables). The register files' simulation
+  model checks those rules at the macro pins in every run, since the sign-off
+  command's testbench rules allow no bind or hierarchical name into the design.
+  The five mutants that 1.0 left alive, each an enable turned on in cycles
+  whose result is discarded, are caught: 30 of 30 and 20 of 20 at both levels.
+- The ECO build's testbench and reference model test the link weights under
+  load: streams to one destination at weights 0 to 3 over two, four and
+  sixteen links, one of them at one cell a cycle, are checked cell by cell
+  against the rank rule and the spine's undercount bound, and their shares
+  against a tolerance that the interface now derives (Link weights). Bursts
+  reach the undercount bound at five cells in flight ahead, and a stream behind
+  a hold reaches the largest count that the pipeline allows (35,839 at weight
+  3). These runs are also part of ``make ci``.
+- The specification now shows that at most five cells are in flight ahead of a
+  cell, with or without a hold (Halve margin). The margin keeps eight, so its
+  worst case of 37,375 cannot be reached by any test.
+- ``make signoff`` counts the SLVT share on each level's routed netlist and on
+  the whole die, for both builds, and fails above 32% or on a missing netlist.
+- The specification and the design review give the reason why the line-rate
+  stream of two links keeps its gap (T1): a link that stops returning credits
+  must not stall the ingress pipe.
+
+Sign-off of 1.1
+~~~~~~~~~~~~~~~
+
+=====================  ============  ===========  ===========
+Level                  Verdict       Setup (SS)   Hold (FF)
+=====================  ============  ===========  ===========
+``kanoite_plane``      SIGNOFF PASS  +69.8 ps     +12.6 ps
+``kanoite_spr``        SIGNOFF PASS  +27.0 ps     +10.0 ps
+``kanoite_plane_eco``  SIGNOFF PASS  +58.4 ps     +11.3 ps
+``kanoite_spr_eco``    SIGNOFF PASS  +27.0 ps     +10.0 ps
+=====================  ============  ===========  ===========
+
+The project's own checks passed on both builds, with the same one listed miss
+as 1.0, the line-rate stream of two links. By the project's definition, 1.1 is
+therefore not signed off either. What 1.0 does not hold still applies, but for
+the link weights' undercount, which is now tested up to its bound, and the
+enable mutants, which are caught. The items below are new:
+
+- The enable checks see only the register files' pins. A beat register load of
+  unchanged data, count macro writes and the slot that a link owns in each
+  cycle are not checked there.
+- Weighted streams that their links cannot drain, so that queues fill and cells
+  hold, are not tested.
+- The halve margin's worst case (eight cells in flight ahead, 37,375) cannot
+  occur, so no test reaches it. The largest reachable count, 35,839, is tested.
+
 Release 1.0
 -----------
 
@@ -25,8 +88,8 @@ commits change only documents and run records. You get from it:
 - the sign-off configurations of both levels and both builds (``signoff/``),
   and the run records (``runs/``).
 
-Sign-off
---------
+Sign-off of 1.0
+~~~~~~~~~~~~~~~
 
 =====================  ============  ===========  ===========
 Level                  Verdict       Setup (SS)   Hold (FF)
@@ -45,7 +108,7 @@ miss below. By the project's definition, which asks every check to pass, 1.0 is
 therefore not signed off.
 
 What 1.0 does not hold
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - Two reachable links at line rate keep a count gap of 3,840 bytes
   (``make check-convergence-line-rate``, design review T1), because both link

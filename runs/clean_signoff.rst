@@ -109,3 +109,52 @@ collected 34 files each into ``build/handoff`` and ``build/handoff_eco``: both
 levels' GDS, abstracts, timing views at SS, TT and FF, netlists, SPEF,
 stand-alone constraints of both modes and port budgets, with the flat timing
 reports, the run records and the documents.
+
+clean-4: release 1.1 from a clean checkout
+------------------------------------------
+
+Commit 323c040, ``make signoff`` from a fresh clone with an empty ``build/``
+folder, at the default thread counts (``SIGNOFF_THREADS=4``, ``FLOW_THREADS=8``).
+The clone stood beside the locked limits, so the lock check ran this time. It
+took 172 minutes, part of them beside a CI run of a later commit. It took about twice as long as
+clean-3, most of the difference in the mutation checks of the two tops (2,710 s and
+3,139 s):
+
+::
+
+   SIGNOFF PASS kanoite_plane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kanoite_spr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kanoite_plane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kanoite_spr_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   make[1]: *** [tb/bench.mk:122: check-convergence-line-rate] Error 1
+
+The routed plane and top are those of clean-3, byte for byte (same DEF
+checksums as a build of commit 1e6d02f made earlier on this machine), and
+the record check passed at every level, so the figures of record-1 stand. The
+mutation checks caught every drawn mutant at all four levels (30 of 30 and 20 of 20 each), with the
+enable checks that this release adds to the register files' model.
+
+New in this run, the routed SLVT shares (``check-slvt-routed`` and
+``check-slvt-routed-eco``):
+
+::
+
+   slvt plane: PASS: SLVT 5.53% of 13448 cells, limit 32%
+   slvt top: PASS: SLVT 16.87% of 39691 cells, limit 32%
+   slvt die: PASS: SLVT 10.35% of 93483 cells, limit 32%
+   slvt plane: PASS: SLVT 5.42% of 13550 cells, limit 32%
+   slvt top: PASS: SLVT 16.87% of 39691 cells, limit 32%
+   slvt die: PASS: SLVT 10.26% of 93891 cells, limit 32%
+   check-slvt-routed-negative: PASS, the count failed on a 1% limit and on a missing netlist
+
+The first three lines are the frozen build, the next three the ECO build. The
+top's own cells exclude the plane copies, and the die counts them four times.
+
+The other own checks passed as in clean-3, among them flat timing of both builds
+(+19.9 ps setup at SS, +9.6 ps hold at FF) and the spread-load drop check (1.97%
+on both rails). The line-rate convergence stream ran
+last and failed, as listed in the pending items (design review T1).
+
+After the run, ``make handoff`` and ``make handoff-eco`` in the same clone
+collected 34 files each into ``build/handoff`` and ``build/handoff_eco``, as
+in clean-3, in under two minutes.

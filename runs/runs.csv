@@ -33,3 +33,7 @@ clean-3 plane,kanoite_plane,signoff,69.8,0.0,12.65,0,0,4925,a50c400
 clean-3 top,kanoite_spr,signoff,27.0,0.0,9.96,0,0,42963,a50c400
 clean-3 eco plane,kanoite_plane,signoff,58.4,0.0,11.33,0,0,4940,a50c400
 clean-3 eco top,kanoite_spr,signoff,27.0,0.0,9.96,0,0,42963,a50c400
+clean-4 plane,kanoite_plane,signoff,69.8,0.0,12.65,0,0,4925,323c040
+clean-4 top,kanoite_spr,signoff,27.0,0.0,9.96,0,0,42963,323c040
+clean-4 eco plane,kanoite_plane,signoff,58.4,0.0,11.33,0,0,4940,323c040
+clean-4 eco top,kanoite_spr,signoff,27.0,0.0,9.96,0,0,42963,323c040
