@@ -28,7 +28,7 @@ previous.globalroute := cts
 previous.detailroute := globalroute
 previous.routefix := detailroute
 previous.final := routefix
-helpers.cts := flow/common/post_cts.tcl
+helpers.cts := flow/common/post_cts.tcl flow/common/clock_plan.tcl
 
 # Route stage rules of a level: name, short name, build folder, extra environment, inputs of every stage.
 # Like the placement stages, each reruns when the content of its inputs or settings changes.

@@ -6,42 +6,47 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # Legalize the tree's cells
+# The file buffers then stay where they are until the stage ends, so that later legalizing keeps their taps.
 estimate_parasitics -placement
 detailed_placement
+if {$file_clock_plan} { hold_file_clock_cells LOCKED $file_buffers }
 estimate_parasitics -placement
 
 # Repair slew and load, then setup at SS and hold at FF, to the level's margins
+# Files that slew repair moved off the planned offset are tapped again before timing repair.
+# Timing repair moves the registers' mean too, so the files are checked against it once more after hold
+# repair, and hold is repaired again behind any file that is tapped anew.
+proc retap_moved_files {} {
+    if {!$::file_clock_plan} { return 0 }
+    set moved [files_off_plan $::file_buffers $::file_offset $::file_offset_tolerance]
+    if {[llength $moved]} {
+        choose_file_taps $moved [expr {[register_mean_arrival] - $::file_offset}] $::file_offset_tolerance
+    }
+    return [llength $moved]
+}
 repair_design
+retap_moved_files
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[retap_moved_files]} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
+estimate_parasitics -placement
+if {[retap_moved_files]} {
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+}
+if {$file_clock_plan} { hold_file_clock_cells PLACED $file_buffers }
 check_placement -verbose -report_file_name [stage_reports cts]/placement.rpt
 
 estimate_parasitics -placement
 report_utilization
 report_stage cts
 
-# Compare the register files' clock with the registers'
-# The files stay on the tree as sinks, and the tree builder must clock them with the registers around
-# them, not on an early branch of their own. A gap over the 30 ps skew bound stops the flow.
-set register_sum 0.0
-set register_count 0
-set macro_arrivals {}
-foreach pin [all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    set reference [get_property [get_property $pin instance] ref_name]
-    if {$reference in $macro_names} {
-        lappend macro_arrivals [get_full_name $pin] $arrival
-    } elseif {![info exists plane_master] || $reference ne $plane_master} {
-        set register_sum [expr {$register_sum + $arrival}]
-        incr register_count
-    }
-}
-set register_mean [expr {$register_sum / max($register_count, 1)}]
-set widest 0.0
-foreach {pin arrival} $macro_arrivals { set widest [expr {max($widest, abs($arrival - $register_mean))}] }
-puts [format "flow: register files clocked within %.1f ps of the registers' mean arrival of %.1f ps" $widest $register_mean]
-if {$widest > 30.0} { error "a register file is clocked [format %.1f $widest] ps from the registers" }
+# Check the register files' offset on FF arrivals
+# A level without a planned offset keeps its files on the register tree, at an offset of 0.
+if {!$file_clock_plan} { set file_offset 0.0 }
+check_file_offset $file_offset $file_offset_tolerance cts
+if {[info exists line_gates]} { check_line_skew cts }
 
 # Compare the planes' registers with the level's own
 # A plane's registers sit behind its clock pin by its own tree, which its SS view gives as max_clock_tree_path
@@ -67,6 +72,15 @@ proc view_tree_latency {lib slew} {
 }
 
 if {[info exists plane_master]} {
+    set register_sum 0.0
+    set register_count 0
+    foreach pin [all_registers -clock_pins] {
+        set reference [get_property [get_property $pin instance] ref_name]
+        if {$reference in $macro_names || $reference eq $plane_master} continue
+        set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+        incr register_count
+    }
+    set register_mean [expr {$register_sum / max($register_count, 1)}]
     set view [lindex [block_libraries SS] 0]
     set widest 0.0
     foreach name [instances_of $plane_master] {

@@ -109,3 +109,14 @@ set scan_enable scan_en
 set scan_chain_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
 set scan_ports_side east
 set scan_exclude {}
+
+# Register file clock
+# The files are clocked ahead of the registers by an offset that the clock tree stage derives at FF. Each
+# file gets a buffer beside its clock pins, tapped from the register tree ahead of the clock gates.
+set file_clock_plan 1
+set file_clock_pins {wclk rclk}
+set file_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set file_offset_tolerance 5.0
+set file_tap_window 50.0
+set file_tap_tries 12
+set file_trunk_buffer BUFx24_ASAP7_75t_SL

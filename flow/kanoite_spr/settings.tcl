@@ -164,3 +164,23 @@ proc plane_index {name} {
     }
     error "$name drives no link_valid port"
 }
+
+# Register file clock
+# The sequence table stays on the register tree as a sink, at an offset of 0 within the tree's 30 ps.
+set file_clock_plan 0
+set file_clock_pins {wclk rclk}
+set file_offset_tolerance 30.0
+
+# Delay line clock
+# The gates of the line's entry register, its seven stages and its four output registers share one buffer.
+# A hop from stage to stage has no logic, and at FF its least clock-to-output (39.8 ps, falling QN) less the
+# flop's hold (8.2 ps), the hold uncertainty (8), the repair's margin (8) and the OCV of the gate and its
+# subtree below the shared buffer (10% of about 70 ps) leaves 8.6 ps. Consecutive stages must stay within
+# 8 ps of each other, either way.
+set line_gates {u_spine.u_ingress.u_cell_gate.u_cell u_spine.u_delay_line.gen_stage*.u_gate.u_cell
+    u_spine.u_delay_line.gen_output*.u_gate.u_cell}
+set line_gate_count 12
+set line_clock_buffer BUFx16f_ASAP7_75t_SL
+set line_stage_pins {u_spine.u_delay_line.gen_stage*held*/CLK}
+set line_stage_pattern {gen_stage\[(\d+)\]\.held\[(\d+)\]}
+set line_skew_bound 8.0
