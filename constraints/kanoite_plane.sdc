@@ -62,9 +62,20 @@ if {$mode eq "shift"} {
     set link_out [expr {480.0 + $link_wire}]
 }
 
+# Least delay from the spine's registers
+# Every spine input but the test inputs comes from a spine register beside the band, so its least delay is that
+# register's clock-to-output at FF (38.4 ps at the least, routed top of release 1.1) less the 30 ps that the
+# top's tree allows between the spine's registers and a plane's, with no wire. The test inputs come from the
+# die's pins and keep 0.
+set spine_least 8.0
+set spine_registered [get_ports {rst_n lkp_valid lkp_dest[*] gnt_valid gnt_hit gnt_link[*] gnt_halve cel_data[*]
+                                 cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set spine_test [get_ports {scan_en scan_in[*]}]
+
 # Spine interface
 set_input_delay {*}$outside -max [expr {$spine_share * $period}] $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min $spine_least $spine_registered
+set_input_delay {*}$outside -min 0 $spine_test
 set_output_delay {*}$outside -max [expr {$spine_share * $period}] $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
