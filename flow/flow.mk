@@ -137,10 +137,18 @@ check-floorplan-negative-top: $(TOP_BUILD)/detailplace/kanoite_spr.odb
 	    --block-lef $(TOP_PLANE_VIEWS)/kanoite_plane.lef --negative $(TOP_BUILD)/check
 
 # The flow's own checks must stop a stage on each broken input, in a check that the good build passes
-.PHONY: check-flow-negative
+.PHONY: check-flow-negative check-clock-negative
 check-flow-negative: $(PLANE_BUILD)/detailplace/kanoite_plane.odb
 	$(PYTHON) flow/flow_negative.py --build $(PLANE_BUILD) --netlist $(PLANE_NETLIST) \
 	    --scratch $(PLANE_BUILD)/negative --pnr "$(PNR)" --threads $(FLOW_THREADS)
+
+# The clock tree stage's checks must stop the stage on each level, in checks that the good builds pass
+check-clock-negative: $(PLANE_BUILD)/cts/kanoite_plane.odb $(TOP_BUILD)/cts/kanoite_spr.odb
+	$(PYTHON) flow/flow_negative.py --group clock --build $(PLANE_BUILD) --netlist $(PLANE_NETLIST) \
+	    --scratch $(PLANE_BUILD)/negative_clock --pnr "$(PNR)" --threads $(FLOW_THREADS)
+	FLOW_PLANE_VIEWS=$(TOP_PLANE_VIEWS) $(PYTHON) flow/flow_negative.py --group clock --level kanoite_spr \
+	    --build $(TOP_BUILD) --netlist $(TOP_NETLIST) --scratch $(TOP_BUILD)/negative_clock --pnr "$(PNR)" \
+	    --threads $(FLOW_THREADS)
 
 # Plane from its netlist through placement, with its checks and the views that the top reads
 .PHONY: ci-flow-plane

@@ -18,6 +18,18 @@ PASS_LINES = {
     "supplies": (r"^flow: all \d+ supply pins connected", ["pdn", "scanswap", "detailplace"]),
 }
 
+# Lines of the clock tree stage's checks, by level
+CLOCK_PASS_LINES = {
+    "kanoite_plane": {
+        "file offset": (r"^flow: cts every register file within", ["cts"]),
+    },
+    "kanoite_spr": {
+        "file offset": (r"^flow: cts every register file within", ["cts"]),
+        "line skew": (r"^flow: cts delay-line stages within .* bound", ["cts"]),
+        "line scan skew": (r"^flow: cts scan hops between delay-line flops within .* bound", ["cts"]),
+    },
+}
+
 # Bank moved onto its neighbour in a copy of the repaired database
 MOVE_BANK = """
 read_db {source}
@@ -115,6 +127,18 @@ def macro_moved(runner, folder):
     return runner.stage("detailplace", runner.script("detail_place"), folder, {})
 
 
+def file_offset(runner, folder):
+    runner.copy_stage("detailplace", folder)
+    settings = runner.settings_with(folder, ["set file_offset_tolerance 0.1"])
+    return runner.stage("cts", runner.script("cts"), folder, {"FLOW_SETTINGS": settings})
+
+
+def line_skew(runner, folder):
+    runner.copy_stage("detailplace", folder)
+    settings = runner.settings_with(folder, ["set line_skew_bound 0.5"])
+    return runner.stage("cts", runner.script("cts"), folder, {"FLOW_SETTINGS": settings})
+
+
 def supply_unconnected(runner, folder):
     runner.copy_stage("pins", folder)
     settings = runner.settings_with(folder, ["set ground_pins {^GND$}"])
@@ -134,6 +158,18 @@ TESTS = [
      r"\d+ of \d+ supply pins unconnected"),
 ]
 
+# Tests of the clock tree stage's checks, by level
+CLOCK_TESTS = {
+    "kanoite_plane": [
+        ("file-offset", "register files held to the offset within 0.1 ps", file_offset,
+         r"register files are clocked outside [0-9.]+ \+/- 0.1 ps ahead of the registers"),
+    ],
+    "kanoite_spr": [
+        ("line-skew", "consecutive delay-line stages held within 0.5 ps", line_skew,
+         r"delay-line stages \d+-\d+ are -?[0-9.]+ ps apart at bit \d+, over the 0.5 ps bound"),
+    ],
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -143,13 +179,17 @@ def main():
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--pnr", required=True, help="layout command, as make's PNR gives it")
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--group", choices=["placement", "clock"], default="placement",
+                        help="the placement stages' checks, or the clock tree stage's")
     args = parser.parse_args()
     args.build, args.netlist, args.scratch = map(os.path.abspath, (args.build, args.netlist, args.scratch))
     runner = Runner(args)
     failed = 0
 
     # Each check passes on the good build
-    for check, (pattern, stages) in PASS_LINES.items():
+    pass_lines = PASS_LINES if args.group == "placement" else CLOCK_PASS_LINES[args.level]
+    tests = TESTS if args.group == "placement" else CLOCK_TESTS[args.level]
+    for check, (pattern, stages) in pass_lines.items():
         for stage in stages:
             log = os.path.join(args.build, stage, stage + ".log")
             seen = os.path.exists(log) and re.search(pattern, read(log), re.M)
@@ -157,7 +197,7 @@ def main():
             failed += not seen
 
     # Each broken input stops its stage at the check
-    for name, broken, test, message in TESTS:
+    for name, broken, test, message in tests:
         folder = os.path.join(args.scratch, name)
         shutil.rmtree(folder, ignore_errors=True)
         print("flow_negative: %s: %s" % (name, broken), flush=True)

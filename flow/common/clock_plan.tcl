@@ -216,7 +216,8 @@ proc hang_file_clocks {waiting} {
 
 # Choose each file buffer's tap among the tree's nets, and its size
 # The nets whose driver arrives up to the window below the target are tried, nearest first, with each size of
-# buffer, and the pair whose file then reads the arrival nearest the target is kept.
+# buffer, and the pair whose file then reads the arrival nearest the target is kept. A buffer that is held in
+# place goes back to the placer, since a new size may no longer fit its site.
 proc choose_file_taps {buffers target tolerance} {
     set block [ord::get_db_block]
     set taps [tree_taps]
@@ -235,6 +236,7 @@ proc choose_file_taps {buffers target tolerance} {
         if {![llength $candidates]} { error "no tree net arrives within $::file_tap_window ps below $target ps" }
         set input [$buffer findITerm A]
         unset_dont_touch [$buffer getName]
+        if {[$buffer getPlacementStatus] eq "LOCKED"} { $buffer setPlacementStatus PLACED }
         set best ""
         foreach candidate $candidates {
             $input disconnect
