@@ -18,6 +18,7 @@ include model/murphi/model.mk
 include scripts/scan.mk
 include scripts/ir.mk
 include scripts/slvt.mk
+include scripts/clock.mk
 
 .PHONY: help ci check-lock check-function check-early check-slvt check-eco-weights signoff signoff-plane signoff-top own-checks \
     eco-checks signoff-eco

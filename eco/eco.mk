@@ -200,10 +200,10 @@ scan-shift-eco: $(ECO_PLANE)/final/kanoite_plane.v $(ECO_TOP)/final/kanoite_spr.
 
 # Flat timing of the ECO top with the ECO plane in each copy, by the frozen flow's rule
 flat-timing-eco: $(ECO_PLANE)/final/kanoite_plane.v $(ECO_PLANE)/final/kanoite_plane.spef \
-    $(ECO_TOP)/final/kanoite_spr.v $(ECO_TOP)/final/kanoite_spr.spef
+    $(ECO_TOP)/final/kanoite_spr.v $(ECO_TOP)/final/kanoite_spr.spef $(ECO_TOP)/final/kanoite_spr.def
 	$(MAKE) flat-timing FLAT_DIR=$(ECO_TOP)/flat FLAT_PLANE_NETLIST=$(ECO_PLANE)/final/kanoite_plane.v \
 	    FLAT_PLANE_SPEF=$(ECO_PLANE)/final/kanoite_plane.spef FLAT_TOP_NETLIST=$(ECO_TOP)/final/kanoite_spr.v \
-	    FLAT_TOP_SPEF=$(ECO_TOP)/final/kanoite_spr.spef
+	    FLAT_TOP_SPEF=$(ECO_TOP)/final/kanoite_spr.spef FLAT_TOP_DEF=$(ECO_TOP)/final/kanoite_spr.def
 
 # Sign-off of both levels on the ECO build
 # The bench runs of both configurations read the ECO cases generated in the tree

@@ -199,16 +199,19 @@ check-sdc-negative: $(PLANE_ROUTE_VIEWS)/kanoite_plane_func.sdc
 	@echo "check-sdc-negative: PASS, both checks failed as expected"
 
 # Flat timing of the routed top with the four plane copies, one session for each mode and corner.
-# The inputs are not made here: a missing netlist or SPEF stops the run. The func sessions also write the
-# clock arrival at the port registers, one line for each group and corner in clock.txt.
+# The inputs are not made here: a missing netlist, SPEF or DEF stops the run. Each session writes eleven
+# lines for the whole design and then eight for the plane copies, the spine into each copy and the paths inside
+# it, 76 in all. The func sessions also write the clock arrival at the port registers, one line for each group
+# and corner in clock.txt.
 FLAT_DIR ?= $(TOP_BUILD)/flat
 FLAT_PLANE_NETLIST ?= $(PLANE_BUILD)/final/kanoite_plane.v
 FLAT_PLANE_SPEF ?= $(PLANE_BUILD)/final/kanoite_plane.spef
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final/kanoite_spr.v
 FLAT_TOP_SPEF ?= $(TOP_BUILD)/final/kanoite_spr.spef
+FLAT_TOP_DEF ?= $(TOP_BUILD)/final/kanoite_spr.def
 FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(ROUTE_THREADS) FLAT_SDC=constraints/kanoite_spr.sdc \
     FLAT_PLANE_NETLIST=$(FLAT_PLANE_NETLIST) FLAT_PLANE_SPEF=$(FLAT_PLANE_SPEF) \
-    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
+    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_DEF=$(FLAT_TOP_DEF)
 FLAT_CLOCK_GROUPS := all flip-flops,top inputs,top outputs,spine side,plane side,port registers,port skew
 
 .PHONY: flat-timing
@@ -228,9 +231,9 @@ flat-timing:
 	done; \
 	cat $(FLAT_DIR)/*.summary > $(FLAT_DIR)/summary.txt 2>/dev/null; \
 	sections=$$(wc -l < $(FLAT_DIR)/summary.txt); \
-	test $$status = 0 && test $$sections = 44 || { echo "flat-timing: FAIL, $$sections of 44 sections reported"; exit 1; }; \
+	test $$status = 0 && test $$sections = 76 || { echo "flat-timing: FAIL, $$sections of 76 sections reported"; exit 1; }; \
 	negative=$$(awk '$$(NF-1) < 0' $(FLAT_DIR)/summary.txt | wc -l); \
-	test $$negative = 0 || { echo "flat-timing: FAIL, $$negative of 44 sections with negative slack"; exit 1; }; \
+	test $$negative = 0 || { echo "flat-timing: FAIL, $$negative of 76 sections with negative slack"; exit 1; }; \
 	files=$$(ls $(FLAT_DIR)/*.clock 2>/dev/null | wc -l); \
 	test $$files = 2 || { echo "flat-timing: FAIL, $$files of 2 clock files written"; exit 1; }; \
 	cat $(FLAT_DIR)/func_SS.clock $(FLAT_DIR)/func_FF.clock > $(FLAT_DIR)/clock.txt; \
@@ -244,7 +247,7 @@ flat-timing:
 	test $$missing = 0 || { echo "flat-timing: FAIL, $$missing clock lines missing"; exit 1; }; \
 	met=$$(grep -c 'port skew .*, 0 over$$' $(FLAT_DIR)/clock.txt); \
 	test $$met = 2 || { echo "flat-timing: FAIL, port registers over the bar"; exit 1; }; \
-	echo "flat-timing: PASS, 44 sections met, port registers within the bar, see $(FLAT_DIR)/summary.txt and clock.txt"
+	echo "flat-timing: PASS, 76 sections met, port registers within the bar, see $(FLAT_DIR)/summary.txt and clock.txt"
 
 # The clock check must fail with the bar at 0 ps: one func session at SS, in a folder of its own.
 FLAT_NEGATIVE_DIR ?= $(FLAT_DIR)_negative

@@ -9,10 +9,26 @@ puts "flat_timing: $mode mode at $corner"
 
 # Check the inputs
 set inputs [dict create plane_netlist $::env(FLAT_PLANE_NETLIST) plane_spef $::env(FLAT_PLANE_SPEF) \
-    top_netlist $::env(FLAT_TOP_NETLIST) top_spef $::env(FLAT_TOP_SPEF) sdc $::env(FLAT_SDC)]
+    top_netlist $::env(FLAT_TOP_NETLIST) top_spef $::env(FLAT_TOP_SPEF) top_def $::env(FLAT_TOP_DEF) \
+    sdc $::env(FLAT_SDC)]
 dict for {name path} $inputs {
     if {![file isfile $path] || [file size $path] == 0} { error "flat_timing: no $name at $path" }
 }
+
+# Read the orientation of each plane copy from the top's placement
+# A flipped orientation (FN, FS, FE or FW) is a mirrored copy.
+set file [open [dict get $inputs top_def]]
+set def [read $file]
+close $file
+set orients [dict create]
+foreach {match name orient} [regexp -all -inline -- \
+        {-\s+(\S+)\s+kanoite_plane\s+\+\s+(?:PLACED|FIXED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+(\S+)} $def] {
+    if {$orient ni {N S E W FN FS FE FW}} { error "flat_timing: unparsed orientation $orient of $name" }
+    dict set orients $name [expr {[string match F* $orient] ? "$orient mirrored" : $orient}]
+}
+unset def
+if {[dict size $orients] != 4} { error "flat_timing: [dict size $orients] plane copies placed in the top DEF, not 4" }
+dict for {name orient} $orients { puts "flat_timing: $name placed $orient" }
 
 # Read the libraries of one corner
 # The register files have one view, which serves every corner.
@@ -26,6 +42,9 @@ read_verilog [dict get $inputs top_netlist]
 link_design kanoite_spr
 set planes [lsort [lmap cell [get_cells -filter "ref_name == kanoite_plane" *] { get_full_name $cell }]]
 if {[llength $planes] != 4} { error "flat_timing: [llength $planes] plane instances in the top, not 4" }
+foreach plane $planes {
+    if {![dict exists $orients $plane]} { error "flat_timing: $plane has no placement in the top DEF" }
+}
 puts "flat_timing: planes [join $planes {, }]"
 
 # Read the parasitics, the plane's once for each copy
@@ -91,6 +110,23 @@ foreach plane $planes {
     set ends [get_cells $plane/u_count.lkp_counts*]
     if {![llength $starts] || ![llength $ends]} { error "flat_timing: no count registers in $plane" }
     section "setup, count forward in $plane" [list report_checks -path_delay max -from $starts -to $ends {*}$paths]
+}
+
+# Spine into each copy, and inside each copy
+# Setup is read at SS and hold at FF, one line for each copy, after the lines above.
+set delay [dict get {SS max FF min} $corner]
+set check [dict get {max setup min hold} $delay]
+foreach plane $planes {
+    set orient [dict get $orients $plane]
+    set pins {}
+    foreach pin [get_pins $plane/*] {
+        if {[get_property $pin direction] eq "input" && ![regexp {/clk$} [get_full_name $pin]]} { lappend pins $pin }
+    }
+    set ends [list -from $registers -to $registers -path_delay $delay]
+    section "$check, spine into $plane, $orient" [list report_checks {*}$ends -through $pins {*}$paths]
+    set cells [get_cells $plane/*]
+    section "$check, inside $plane, $orient" \
+        [list report_checks -path_delay $delay -from $cells -to $cells {*}$paths]
 }
 
 set file [open $out/$session.summary w]
