@@ -9,6 +9,10 @@ PYTHON ?= python3
 # The tree builder trades skew for slack unless its skew is bounded (ps)
 CTS_ARGS ?= -max_skew 30
 
+# Layout steps that use the layout tool's own options, read by every layout stage
+FLOW_HOOK ?= tools/flow_hook.tcl
+export FLOW_HOOK
+
 # Threads
 SYNTH_THREADS ?= 8
 TOOL_THREADS ?= 4
