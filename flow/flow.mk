@@ -14,7 +14,7 @@ TOP_PLANE_VIEWS ?= $(PLANE_ROUTE_VIEWS)
 PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 FLOW_STAGES := floorplan pins pdn scanswap globalplace scanstitch repair detailplace
-FLOW_COMMON := $(addprefix flow/common/,flow.tcl platform.tcl macros.tcl pins.tcl scan.tcl)
+FLOW_COMMON := $(addprefix flow/common/,flow.tcl platform.tcl macros.tcl pins.tcl scan.tcl) $(FLOW_HOOK)
 STAMP = $(PYTHON) flow/stamp.py
 
 # Script of each stage, from the level's folder or the shared one

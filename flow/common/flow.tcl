@@ -10,6 +10,11 @@ set_thread_count $threads
 
 source [file join $flow_dir common platform.tcl]
 source [file join $flow_dir common macros.tcl]
+
+# Hooks that use the layout tool's own options
+if {![info exists ::env(FLOW_HOOK)] || ![file readable $::env(FLOW_HOOK)]} { error "FLOW_HOOK names no readable hook" }
+source $::env(FLOW_HOOK)
+if {[info commands repair_hold] eq ""} { error "$::env(FLOW_HOOK) defines no repair_hold" }
 # Settings of the level, or a trial copy of them (FLOW_SETTINGS)
 source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join $flow_dir $level settings.tcl]}]
 

@@ -40,7 +40,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # Repair setup at SS and hold at FF on the routed wires, to the level's margins
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 file delete $congestion_report
 global_route -start_incremental
 detailed_placement

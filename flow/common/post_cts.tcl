@@ -27,12 +27,12 @@ proc retap_moved_files {} {
 repair_design
 retap_moved_files
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-if {[retap_moved_files]} { repair_timing -hold -hold_margin $hold_margin }
+repair_hold $hold_margin
+if {[retap_moved_files]} { repair_hold $hold_margin }
 detailed_placement
 estimate_parasitics -placement
 if {[retap_moved_files]} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
 }
 if {$file_clock_plan} { hold_file_clock_cells PLACED $file_buffers }

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 # Repair on the extracted wires, inside one incremental route
 global_route -start_incremental
 if {$setup_before < $routed_setup_margin} { repair_timing -setup -setup_margin $routed_setup_margin }
-if {[worst_slack -min] < $routed_hold_margin} { repair_timing -hold -hold_margin $routed_hold_margin }
+if {[worst_slack -min] < $routed_hold_margin} { repair_hold $routed_hold_margin }
 
 # Legalize only new and resized cells: the others are locked for the placer
 set locked {}
