@@ -352,6 +352,29 @@ arrival at the registers, so the insertion delay of either level is not taken
 from them. Flat timing with extracted parasitics across both levels checks the
 whole path.
 
+A spine-to-plane path starts at a spine register beside the band, and the
+nearest copy's wire is about 1 um, which is not counted. The plane's least input
+delay on the pins that spine registers drive is therefore that register's least
+clock-to-output at FF less the skew that the top's tree allows between the
+spine's registers and a plane's:
+
+=====================================================  ========  ==========================================
+Term                                                   ps        Source
+=====================================================  ========  ==========================================
+Least clock-to-output of a spine output register, FF   38.4      Routed top of release 1.1 (``cel_data``)
+Skew allowed between the spine's and a plane's         -30.0     The top's plane balance check
+registers
+Least input delay at the plane pins                    8.0       Rounded down from 8.4
+=====================================================  ========  ==========================================
+
+It holds in both modes for every spine input but ``scan_en`` and ``scan_in``,
+which come from the die's pins and keep 0. The plane's timing view then asks for
+the hold that remains at its pins, and the top's hold repair adds delay only
+where a spine path is short. Flat timing at FF across both levels checks it in
+every copy. The ingress inputs come from the traffic manager, whose output stage
+is not this block's, so their least delay stays 0 at the mean clock arrival and
+their delay cells stay. The credit inputs keep 0 for the same reason.
+
 Die ports
 ~~~~~~~~~
 
@@ -549,11 +572,87 @@ four pins are 28 um from the trunk. The plane's own insertion delay is kept smal
 and is the same in all four copies, because they share one layout. The top's
 tree balances the spine's registers against the planes' registers, not against
 the plane pins, with the plane's insertion delay taken as the latency behind its
-pin. The clock pins of the macros are sinks of the register tree and are
-balanced with the registers.
+pin. The tree is planned from the data flow. The registers of each level are
+balanced to one target, the plane's register files are clocked ahead of them by
+a planned offset, and the delay line's stages are matched. Hold repair adds
+delay cells only where the clock cannot help, such as the ingress and credit
+inputs, whose drivers are outside the block.
+
+Register file offset
+~~~~~~~~~~~~~~~~~~~~
+
+Each register file of the plane asks about 50 ps of hold at its inputs, and most
+of them are driven straight from a register. Clocked with the registers, each
+input would need two or three delay cells. The files are therefore clocked ahead
+of the registers by an offset set at FF, which the clock tree stage derives from
+the built tree and the level's constraints:
+
+=====================================================  ========  ==========================================
+Term                                                   ps        Source
+=====================================================  ========  ==========================================
+Hold of the file's inputs (largest)                    50.0      The file's Liberty (typical view only)
+Hold uncertainty                                       8.0       Constraints
+Repair hold margin of the plane                        15.0      Flow settings
+OCV of the file branch below its tap                   4.6       10% of the longest branch, 43.5 ps at FF
+Tolerance of the flow's offset check                   5.0       Flow settings
+Least delay from a register to a file input at FF      -57.8     Timed with the tree built (``wdata_in``)
+Offset                                                 24.8
+=====================================================  ========  ==========================================
+
+A file's branch leaves the register tree at a tap ahead of every clock gate: a
+net of the tree, or a trunk buffer from the root buffer to the files' centre.
+Each file has a buffer beside its clock pins, and the stage chooses its tap and
+its size by the arrival that the file then reads. The flow checks every file on
+FF arrivals against the registers' mean, at the clock tree stage, and stops when
+one lies outside 24.8 +/- 5 ps. Extracted wires move it a little: the routed
+plane reads 30.8 ps at FF (mean over the files), which only adds hold margin.
+The offset grows at SS with the same buffers (56.7 ps in the routed plane), and
+setup into the files is timed there with the offset as built. Read data then launches earlier, which helps the paths out
+of the files. The count forward loop runs from register to register and keeps
+its timing. All four plane copies share the offset, because they share one
+layout. The file's hold, and so the offset, rest on its typical-only model and
+are estimates.
+
+The top's register file (the sequence table) stays a sink of the register tree,
+at an offset of 0 within the tree's 30 ps, because its inputs took only about
+thirty delay cells.
+
+Delay line
+~~~~~~~~~~
 
 Each delay-line stage of the spine has its own clock gate, which stops the stage
-while the spine holds.
+while the spine holds. Consecutive stages pass the cell with no logic between
+them, so the skew between their flops decides the hop's hold. The twelve gates
+of the line (the entry register's, the seven stages' and the four output
+registers') share one buffer, ``clkbuf_line``, so that two stages part only at
+their own gates and subtrees, and the tree builder balances each gate's subtree
+to the same target. The line's ends are port registers near the mean arrival, so
+no drift from stage to stage is planned. The bound on the skew between
+consecutive stages, either way, comes from the stage-to-stage path at FF:
+
+=====================================================  ========
+Term                                                   ps
+=====================================================  ========
+Clock-to-output of the launching flop (falling QN)     39.2
+Hold of the next stage's flop (falling D)              -4.5
+Hold uncertainty                                       -8.0
+Repair hold margin of the top                          -8.0
+OCV below the shared buffer (10% of 78 ps at most)     -8.2
+Skew left to the hop                                   10.5
+=====================================================  ========
+
+The terms are those of the stage-to-stage hop with the least hold slack in the
+routed top. The flow holds consecutive stages within 8 ps either way, which
+leaves 2.5 ps for flops with a lighter load, whose clock-to-output goes down to
+34.8 ps. A hop where that is not enough gets a delay cell, and 29 of the 2,992
+hops have one (make clock-report).
+
+The flow checks every bit of every hop against 8 ps at the clock tree stage. The
+scan chains are stitched by place, and the same check covers every scan hop that
+joins two delay-line flops, so that shift mode keeps the bound too.
+
+Hold repair adds delay cells only at the endpoints under its margin, and pads
+none that already meet it.
 
 Power
 -----

@@ -173,10 +173,10 @@ set file_offset_tolerance 30.0
 
 # Delay line clock
 # The gates of the line's entry register, its seven stages and its four output registers share one buffer.
-# A hop from stage to stage has no logic, and at FF its least clock-to-output (39.8 ps, falling QN) less the
-# flop's hold (8.2 ps), the hold uncertainty (8), the repair's margin (8) and the OCV of the gate and its
-# subtree below the shared buffer (10% of about 70 ps) leaves 8.6 ps. Consecutive stages must stay within
-# 8 ps of each other, either way.
+# A hop from stage to stage has no logic. At FF the hop with the least hold slack has 39.2 ps of falling
+# clock-to-output, less the next flop's hold (4.5), the hold uncertainty (8), the repair's margin (8) and the
+# OCV below the shared buffer (8.2), which leaves 10.5 ps. Consecutive stages must stay within 8 ps of each
+# other, either way, which leaves 2.5 ps for the lighter-loaded flops.
 set line_gates {u_spine.u_ingress.u_cell_gate.u_cell u_spine.u_delay_line.gen_stage*.u_gate.u_cell
     u_spine.u_delay_line.gen_output*.u_gate.u_cell}
 set line_gate_count 12
