@@ -31,6 +31,7 @@ help:
 	@echo "make place-top       top level through detailed placement"
 	@echo "make signoff         every level to GDS, the sign-off command and the own checks, then the ECO build (outside CI)"
 	@echo "make handoff         hand-off views of the frozen build (make handoff-eco for the ECO build)"
+	@echo "make clock-report    hold cells, clock groups, power and the paths around the files and the delay line"
 
 # Lock, design, bench and mutation checks of the sign-off command
 check-lock:
@@ -63,11 +64,12 @@ signoff-top: signoff-plane gds-top
 	$(SIGNOFF) run signoff/kanoite_spr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 own-checks: four-state random-start check-slvt check-floorplan-plane check-floorplan-top check-floorplan-negative \
-    check-floorplan-negative-top check-flow-negative flat-timing flat-timing-negative scan-shift
+    check-floorplan-negative-top check-flow-negative check-clock-negative flat-timing flat-timing-negative scan-shift \
+    clock-report clock-report-negative
 	$(MAKE) check-convergence
 
 # The link-weight ECO, signed off after the frozen design, with its own checks
-eco-checks: equiv-eco-plane scan-shift-eco flat-timing-eco eco-reset-runs
+eco-checks: equiv-eco-plane scan-shift-eco flat-timing-eco eco-reset-runs clock-report-eco
 
 signoff-eco: signoff-eco-top eco-checks
 
