@@ -57,17 +57,21 @@ $(eval $(call route_rules,kanoite_plane,plane,$(PLANE_BUILD),,$(PLANE_INPUTS)))
 $(eval $(call route_rules,kanoite_spr,top,$(TOP_BUILD),FLOW_PLANE_VIEWS=$(TOP_PLANE_VIEWS),$(TOP_ROUTE_INPUTS)))
 
 # Layout of the cells under the routed DEF; the register files have no GDS and stay empty cells
-$(PLANE_BUILD)/final/kanoite_plane.gds: $(PLANE_BUILD)/final/kanoite_plane.def scripts/gds_merge.py
-	$(GDS_MERGE) --def $< $(addprefix --lef ,$(CELL_LEFS) $(ASAP7_DIR)/lef/fakeregfile_128x64.lef) \
+# The GDS also names the database, whose rule has a recipe: the DEF's has none, so make would not see a DEF that
+# the final stage wrote anew in the same run, and kept a stale GDS until the next run.
+$(PLANE_BUILD)/final/kanoite_plane.gds: $(PLANE_BUILD)/final/kanoite_plane.odb $(PLANE_BUILD)/final/kanoite_plane.def \
+    scripts/gds_merge.py
+	$(GDS_MERGE) --def $(PLANE_BUILD)/final/kanoite_plane.def $(addprefix --lef ,$(CELL_LEFS) $(ASAP7_DIR)/lef/fakeregfile_128x64.lef) \
 	    $(addprefix --gds ,$(MERGE_GDS)) --out $@ > $(PLANE_BUILD)/final/gds_merge.log 2>&1 \
 	    || { cat $(PLANE_BUILD)/final/gds_merge.log; exit 1; }
 	@cat $(PLANE_BUILD)/final/gds_merge.log
 
 # The top takes the plane's own GDS under its abstract; the cell libraries come first, so that the plane's
 # copies of the cells add nothing to them.
-$(TOP_BUILD)/final/kanoite_spr.gds: $(TOP_BUILD)/final/kanoite_spr.def $(PLANE_BUILD)/final/kanoite_plane.gds \
+$(TOP_BUILD)/final/kanoite_spr.gds: $(TOP_BUILD)/final/kanoite_spr.odb $(TOP_BUILD)/final/kanoite_spr.def \
+    $(PLANE_BUILD)/final/kanoite_plane.gds \
     $(TOP_PLANE_VIEWS)/kanoite_plane.lef scripts/gds_merge.py
-	$(GDS_MERGE) --def $< $(addprefix --lef ,$(CELL_LEFS) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef \
+	$(GDS_MERGE) --def $(TOP_BUILD)/final/kanoite_spr.def $(addprefix --lef ,$(CELL_LEFS) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef \
 	    $(TOP_PLANE_VIEWS)/kanoite_plane.lef) $(addprefix --gds ,$(MERGE_GDS) $(PLANE_BUILD)/final/kanoite_plane.gds) \
 	    --out $@ > $(TOP_BUILD)/final/gds_merge.log 2>&1 || { cat $(TOP_BUILD)/final/gds_merge.log; exit 1; }
 	@cat $(TOP_BUILD)/final/gds_merge.log
