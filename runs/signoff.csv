@@ -1,47 +1,47 @@
 name,figure,value
 kanoite_plane,bench_cells_per_kcycle,1000
 kanoite_plane,bench_cycles,4475
-kanoite_plane,cell_area_um2,2037.32
+kanoite_plane,cell_area_um2,1883.09
 kanoite_plane,core_area_um2,8886.83
 kanoite_plane,die_area_um2,8942.4
 kanoite_plane,excepted_endpoints,0
 kanoite_plane,exceptions,2
-kanoite_plane,hold_slack_ns,0.012645
+kanoite_plane,hold_slack_ns,0.0025
 kanoite_plane,period_ns,0.8888
-kanoite_plane,power_mw,83.1882
-kanoite_plane,setup_slack_ns,0.069845
+kanoite_plane,power_mw,82.9106
+kanoite_plane,setup_slack_ns,0.082718
 kanoite_plane,synth_cells,9307
 kanoite_plane,timed_endpoints,13390
-kanoite_plane,wire_length_um,136772
+kanoite_plane,wire_length_um,135573
 kanoite_plane_eco,bench_cells_per_kcycle,1000
 kanoite_plane_eco,bench_cycles,4475
-kanoite_plane_eco,cell_area_um2,2052.95
+kanoite_plane_eco,cell_area_um2,1898.68
 kanoite_plane_eco,core_area_um2,8886.83
 kanoite_plane_eco,die_area_um2,8942.4
 kanoite_plane_eco,excepted_endpoints,0
 kanoite_plane_eco,exceptions,2
-kanoite_plane_eco,hold_slack_ns,0.011329
+kanoite_plane_eco,hold_slack_ns,0.002445
 kanoite_plane_eco,period_ns,0.8888
-kanoite_plane_eco,power_mw,83.237
-kanoite_plane_eco,setup_slack_ns,0.058417
+kanoite_plane_eco,power_mw,82.9621
+kanoite_plane_eco,setup_slack_ns,0.042891
 kanoite_plane_eco,synth_cells,9382
 kanoite_plane_eco,timed_endpoints,13486
-kanoite_plane_eco,wire_length_um,138154
+kanoite_plane_eco,wire_length_um,136983
 kanoite_spr,bench_cells_per_kcycle,1000
 kanoite_spr,bench_cycles,4475
-kanoite_spr,cell_area_um2,6824.55
+kanoite_spr,cell_area_um2,6626.46
 kanoite_spr,core_area_um2,49442.9
 kanoite_spr,die_area_um2,49612.8
 kanoite_spr,excepted_endpoints,8
 kanoite_spr,exceptions,4
-kanoite_spr,hold_slack_ns,0.009958
+kanoite_spr,hold_slack_ns,0.008364
 kanoite_spr,max_delays_ns,0.8888
 kanoite_spr,period_ns,0.8888
-kanoite_spr,power_mw,364.129
-kanoite_spr,setup_slack_ns,0.026968
+kanoite_spr,power_mw,362.927
+kanoite_spr,setup_slack_ns,0.032719
 kanoite_spr,synth_cells,24388
 kanoite_spr,timed_endpoints,48928
-kanoite_spr,wire_length_um,315384
+kanoite_spr,wire_length_um,303056
 kanoite_spr_eco,bench_cells_per_kcycle,1000
 kanoite_spr_eco,bench_cycles,4475
 kanoite_spr_eco,cell_area_um2,6824.55

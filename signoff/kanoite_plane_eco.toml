@@ -26,7 +26,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by place after synthesis"
 
-# Spine interface: the spine registers both ends and keeps 55% of the cycle
+# Spine interface: the spine registers both ends and keeps 55% of the cycle. The inputs from spine registers
+# arrive 8 ps after the mean at the least (Budgets, Spine-plane ports); the test inputs, the credits and the
+# outputs keep 0.
+[[timing.port]]
+name = ["rst_n", "lkp_valid", "lkp_dest*", "gnt_valid", "gnt_hit", "gnt_link*", "gnt_halve", "cel_data*",
+        "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+input_ns = [0.008, 0.4888]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n", "lkp_valid", "lkp_dest*", "gnt_valid", "gnt_hit", "gnt_link*", "gnt_halve", "cel_data*",
+        "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.008, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -51,19 +69,20 @@ model = ["build/eco/tree/models/fakeregfile_64x64.sv"]
 # The frozen routed plane, against which the ECO is judged
 # The exceptions are the cells that the ECO stage lists in eco/reports/frozen_cells.rpt (the gates of the
 # replaced cones, which the netlist change removes, and the gates that keep their names under another function
-# and are placed again) and the 24 new registers, which join the clock tree's leaves. The list must be renewed
-# whenever the patch or the frozen plane changes.
+# and are placed again, and the repair's cells that the change replaces) and the 24 new registers, which join the
+# clock tree's leaves. The list must be renewed whenever the patch or the frozen plane changes.
 [frozen]
 start = "build/kanoite_plane/final/kanoite_plane.def"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
 except = [
-    "_10104_", "_10114_", "_10115_", "_10116_", "_10122_", "_10123_", "_10129_", "_10130_", "_10131_", "_10200_",
-    "_10209_", "_10210_", "_10211_", "_10216_", "_10217_", "_10218_", "_10222_", "_10223_", "_10224_", "_10239_",
-    "_10240_", "_10241_", "_10301_", "_10310_", "_10311_", "_10316_", "_10317_", "_10324_", "_10325_", "_10326_",
-    "_10338_", "_10339_", "_10340_", "_10391_", "_10400_", "_10401_", "_10402_", "_10407_", "_10408_", "_10409_",
-    "_10414_", "_10415_", "_10416_", "_10432_", "_10433_", "_10434_", "_13405_", "_13406_", "_13412_", "_13419_",
-    "_13423_", "_13427_", "_13428_", "_13429_", "_13600_", "_13604_", "_13606_", "_13607_", "_13608_", "_13609_",
-    "_10312_", "grant_step*", "u_config.weights*"
+    "_10104_", "_10114_", "_10115_", "_10116_", "_10122_", "_10123_", "_10129_", "_10130_", "_10131_",
+    "_10200_", "_10210_", "_10211_", "_10216_", "_10217_", "_10218_", "_10223_", "_10224_", "_10239_",
+    "_10240_", "_10241_", "_10301_", "_10310_", "_10311_", "_10316_", "_10317_", "_10324_", "_10325_",
+    "_10326_", "_10338_", "_10339_", "_10340_", "_10401_", "_10402_", "_10407_", "_10408_", "_10409_",
+    "_10414_", "_10415_", "_10416_", "_10434_", "_13405_", "_13406_", "_13412_", "_13419_", "_13423_",
+    "_13427_", "_13428_", "_13429_", "_13600_", "_13604_", "_13606_", "_13607_", "_13608_", "_13609_",
+    "remap2757", "remap2774", "remap2775", "remap2776", "remap2781", "remap2799", "_10312_", "rebuffer47",
+    "grant_step*", "u_config.weights*"
 ]
 reason = "the netlist change removes the gates of the replaced cones, places again those that keep their names under another function and hangs the new registers on the clock tree; every other cell stayed locked"
 
