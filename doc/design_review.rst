@@ -11,7 +11,8 @@ interface were fixed for them. S4 was found while testing S3's fix. Its fix, the
 rank count, changed the architecture, so it was reviewed on its own by a
 reviewer who had no part in it, given the requirements, the interface and the
 specification (rows T1 to T7). The link weights of the later change were
-reviewed in the same way (rows W1 to W5).
+reviewed in the same way (rows W1 to W5), and so was the planned clock structure
+of release 1.2 (rows C1 to C4).
 
 Each finding names the testbench run (``test=NAME``) or the flow check that
 covers it. The status column gives the result of the runs at the commit that the
@@ -296,3 +297,50 @@ README names.
        before the walk ends.
      - ``test=reset``
      - passes
+   * - C1
+     - An offset of the file's hold less the least register-to-pin delay leaves
+       the worst file input at -8 ps at FF before the 15 ps repair margin, so
+       about half of the file-input delay cells stay, and OCV on the file branch
+       takes a few ps more. The old balance check read SS arrivals, where the
+       same buffers give a larger offset.
+     - serious
+     - The offset covers the hold, the uncertainty, the repair margin, the OCV of
+       the file branch and the check's tolerance, less the least register-to-file
+       delay (24.8 ps, Clocking). The flow checks it on FF arrivals in place of
+       the balance check, and setup into the files is timed at SS with the offset
+       as built.
+     - The flow's offset check at the clock tree stage; ``make clock-report``
+       (file-input delay cells and the paths on both sides of the files, before
+       and after, both modes)
+     - passes; files within 2.7 ps of the offset, file-input delay cells 1,377
+       to 14 a plane (release 1.2)
+   * - C2
+     - The delay line's ends are port registers near the mean arrival, so
+       stage-to-stage skews add up to about zero along every bit. A planned drift
+       gives the inner hops hold and takes the same from the entry or exit hop,
+       on all 512 bits.
+     - serious
+     - No drift. The line's twelve gates share one buffer and their subtrees are
+       balanced to one target. The skew between consecutive stages and on every
+       scan hop between line flops is bounded by 8 ps either way (Clocking).
+     - The flow's line check at the clock tree stage; ``make clock-report``
+       (stage-to-stage hold and delay cells on the line and at its ends, before
+       and after, both modes)
+     - passes; stages within 6.1 ps, stage-to-stage delay cells 816 to 29
+       (release 1.2)
+   * - C3
+     - The file's hold and the offset come from the typical-only model.
+     - minor
+     - Marked as estimates in the specification and the clock report.
+     - none needed
+     - fixed in the text
+   * - C4
+     - The spine's output registers sit beside the bands, so the nearest copy
+       has about 1 um of wire. A channel wire in the least delay would set it
+       too high.
+     - minor
+     - The least input delay is the least clock-to-output at FF less the skew
+       allowed between the levels' registers, with no wire: 8 ps (Budgets).
+     - Flat timing at FF of every plane copy, both modes (``make flat-timing``)
+     - passes; flat hold at FF spine into each copy +64.4 to +67.4 ps in both
+       modes (release 1.2)

@@ -17,7 +17,8 @@ A session reads:
 
 Each session writes ``MODE_CORNER.rpt`` with the paths and
 ``MODE_CORNER.summary`` with one slack a section, into
-``build/kanoite_spr/flat``. The target passes only when all 44 sections are
+``build/kanoite_spr/flat``. The target passes only when all 76 sections (44
+before release 1.2) are
 reported and none has negative slack.
 
 .. code-block:: sh
@@ -29,7 +30,8 @@ The four sessions took about 15 s together on 8 threads.
 Sections
 --------
 
-Each session reports eleven sections. The boundary sections take paths from a
+Each session reports eleven sections for the whole design and, since release
+1.2, eight for the plane copies. The boundary sections take paths from a
 register to a register through the planes' pins, clock aside, and leave port
 paths that pass a plane pin to the whole design's sections.
 
@@ -45,6 +47,9 @@ hold, planes into spine       through a plane output pin
 hold, inside the planes       from and to cells of the four copies
 setup, count forward in N     ``u_planeN/u_count.*`` to
                               ``u_planeN/u_count.lkp_counts*``, one for each copy
+spine into N, setup or hold   through an input pin of ``u_planeN``, with the
+                              copy's orientation in the top's DEF
+inside N, setup or hold       from and to cells of ``u_planeN``
 ============================  ==================================================
 
 Results
