@@ -44,6 +44,7 @@ set new_flops [lmap name $added {
     set inst [$block findInst $name]
     expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
+hang_new_flops $new_flops
 set chains [insert_flops [kept_chains $frozen_chains] $new_flops]
 compare_chains [trace_chains $chains] $chains "ECO database"
 write_chains $chains $reports/chains.rpt

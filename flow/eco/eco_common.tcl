@@ -406,3 +406,41 @@ proc keep_port_buffers {buffers} {
     }
     puts "flow: $moved loads of input ports moved behind their port buffers"
 }
+
+# Hang each new flop that the netlist change put on a net of clock gates on the nearest leaf of ungated registers
+# The change takes the nearest clock net, which can be a leaf that drives the gates, 50 ps ahead of the registers.
+proc hang_new_flops {flops} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_*_clk [$net getName]]} continue
+        set registers 0
+        set other 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr registers } else { incr other }
+        }
+        if {$registers && !$other} { dict set leaves [$net getName] $net }
+    }
+    if {![dict size $leaves]} { error "no clock leaf of ungated registers" }
+    set moved 0
+    foreach inst $flops {
+        set clock [$inst findITerm CLK]
+        if {[dict exists $leaves [[$clock getNet] getName]]} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        dict for {name net} $leaves {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+                lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+            }
+        }
+        puts "flow: [$inst getName] moves from [[$clock getNet] getName] to [[lindex $best 0] getName]"
+        $clock disconnect
+        $clock connect [lindex $best 0]
+        incr moved
+    }
+    puts "flow: $moved new flops moved to a leaf of ungated registers"
+}
