@@ -1,6 +1,85 @@
 Kanoite-SPR release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 plans the clock tree from the data flow and removes the hold-repair
+delay cells that the clock can make unneeded. The RTL, the testbench, the
+margins, the uncertainties, the derates and the die's port budgets are those of
+1.1, and no timing exception is added. Its layouts are those of commit c0f9ba8,
+and the ECO plane's of commit c00dd4f; release 1.1 stays buildable from commit
+323c040.
+
+What changed from 1.1:
+
+- The plane's register files are clocked 24.8 ps ahead of its registers at FF.
+  The clock tree stage derives the offset from the files' hold, the hold
+  uncertainty, the repair margin, the OCV of the file branch and its own
+  tolerance, less the least register-to-file delay, and checks it on FF
+  arrivals in place of the 30 ps balance check (Clocking, Register file
+  offset).
+- The delay line's twelve clock gates share one buffer, and the flow holds
+  consecutive stages, and every scan hop between line flops, within 8 ps of
+  each other (Clocking, Delay line).
+- The plane's inputs from spine registers have a least input delay of 8 ps, in
+  its constraints and port budgets (Budgets, Spine-plane ports). The ingress
+  and credit inputs keep 0.
+- Hold repair pads only the endpoints under its margin.
+- ``make clock-report`` reports the hold cells by the path they serve, the
+  clock groups, power and the paths around the files and the line, and
+  ``make check-clock-negative`` shows the clock stage's checks failing on bad
+  settings. Flat timing reports each plane copy with its orientation.
+- A level's GDS is merged again whenever its final database is new.
+- The ECO stage moves a new flop that the netlist change put on a leaf of clock
+  gates to the nearest leaf of ungated registers. On the new plane one such
+  flop sat 53 ps ahead of the registers' mean, and the ECO build's flat timing
+  failed its port-register bar until it moved. The ECO plane's frozen
+  exceptions are renewed from the ECO stage's list.
+
+Results against 1.1 (run record *Clock plan run: release 1.2*):
+
+===================================  ==============  ==============
+Figure                               1.1             1.2
+===================================  ==============  ==============
+Hold cells, plane (each copy)        1,800           199
+Hold cells, top's own                2,294           1,455
+Hold cells, die                      9,494           2,251
+Placed cells, die                    93,483          84,915
+Cell area, die                       14,973.8 um2    14,158.8 um2
+Workload power, die (estimate)       364.1 mW        362.9 mW
+Leakage, die (TT)                    5.481 mW        5.490 mW
+Clock power, die (estimate)          11.84 mW        11.98 mW
+===================================  ==============  ==============
+
+Sign-off of 1.2
+~~~~~~~~~~~~~~~
+
+=====================  ============  ===========  ===========
+Level                  Verdict       Setup (SS)   Hold (FF)
+=====================  ============  ===========  ===========
+``kanoite_plane``      SIGNOFF PASS  +82.7 ps     +2.5 ps
+``kanoite_spr``        SIGNOFF PASS  +32.7 ps     +8.4 ps
+``kanoite_plane_eco``  SIGNOFF PASS  +43.0 ps     +2.4 ps
+``kanoite_spr_eco``    not run       n/a          n/a
+=====================  ============  ===========  ===========
+
+The ECO build's top was not signed off for 1.2: its layout is the frozen top's,
+byte for byte, but its run of the sign-off command (about an hour) did not fit
+the session. It stays open. The line-rate stream of two links stays the listed
+miss, so by the project's definition 1.2 is not signed off either. New items:
+
+- The plane's hold slack at sign-off is +2.5 ps (ECO plane +2.4 ps; 1.1:
+  +12.6 ps), on a
+  ``link_credit`` input, whose register sits late in the plane's wider
+  register tree.
+- Leakage and clock power rose a little (0.2% and 1.2% on the die), because the
+  plane's register tree is later and wider (28.2 ps at FF against 16.4 ps) and
+  the top's tree is 29 ps longer at FF. Neither was worked on.
+- The plane's static drop is 0.997% of its 1.0% share.
+- Die cells are 84,915, below the requirements' "about 99,000".
+- ``make signoff`` was not run end to end from a fresh clone for 1.2.
+
 Release 1.1
 -----------
 

@@ -133,7 +133,22 @@ final stage had written the DEF in the same make run. The rule now also names
 the database, and the rerun passed. The first ECO plane run failed its frozen
 check, whose exceptions still named the cells that the ECO changed in 1.1, and
 its sdc check, whose port budgets lacked the plane's new least input delay.
-Both are fixed in its configuration; see the README for the rerun.
+Both are fixed in its configuration. That rerun passed, but ``make
+flat-timing-eco`` then failed: four port registers lay over the 44.4 ps bar,
+the worst the ECO's new ``grant_step[8]``, 53 ps ahead of the mean at SS,
+because the netlist change had hung it on the leaf that drives the plane's
+clock gates. The ECO stage now moves such a flop to the nearest leaf of
+ungated registers; flat-timing-eco then passed all 76 sections (setup +25.8 ps
+at SS, hold +6.8 ps at FF, count forward +42.5 ps at SS), and the ECO plane
+was signed off again on that layout:
+
+::
+
+   SIGNOFF PASS kanoite_plane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +43.0 ps at SS and hold +2.4 ps at FF. One earlier rerun of it failed
+its bench on a missing ECO case file, because the ECO reset runs rebuilt the
+patched tree while it ran; the cases were made again and the run repeated.
 
 The top figures: setup +32.7 ps at SS, hold +8.4 ps at FF, workload power of
 the die 362.9 mW (1.1: 364.1 mW), leakage of the die 5.490 mW (1.1: 5.481 mW).
@@ -162,3 +177,5 @@ Not done
 - The rebuilt top's longer tree and the plane's wider register spread were not
   worked on.
 - ``make signoff`` was not run end to end from a fresh clone for release 1.2.
+- The ECO build's top was not run through the sign-off command, and
+  ``make clock-report-eco``, which reads that run's report, was not run.
