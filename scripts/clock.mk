@@ -100,6 +100,26 @@ CLOCK_NEGATIVE_ARGS = --top-netlist $(CLOCK_TOP_BUILD)/final/kanoite_spr.v --top
     --plane-sdc constraints/kanoite_plane.sdc \
     $(addprefix --lef ,$(CLOCK_LEFS) $(CLOCK_PLANE_VIEWS)/kanoite_plane.lef)
 
+# Breaks of the arrivals: the first hold path of the plane, and a group of the top's paths
+NEGATIVE_DROP_PATH = sed -i 2d $(CLOCK_NEGATIVE_OUT)/paths/arrivals/kanoite_plane_paths.tsv
+NEGATIVE_DROP_GROUP = sed -i '/\tdelay-line stage to stage\t/d' \
+    $(CLOCK_NEGATIVE_OUT)/groups/arrivals/kanoite_spr_func_SS_groups.tsv
+
+# Report on a copy of the arrivals that one command breaks: name, command, message that must stop it, what broke
+define negative_arrivals
+	@rm -rf $(CLOCK_NEGATIVE_OUT)/$(1) && mkdir -p $(CLOCK_NEGATIVE_OUT)/$(1)
+	@cp -r $(CLOCK_OUT)/arrivals $(CLOCK_NEGATIVE_OUT)/$(1)/arrivals
+	@$(2)
+	@if $(PYTHON) scripts/clock_report.py --name $(1) --plane-netlist $(CLOCK_PLANE_BUILD)/final/kanoite_plane.v \
+	    --plane-signoff $(CLOCK_PLANE_SIGNOFF) $(CLOCK_NEGATIVE_ARGS) --arrivals $(CLOCK_NEGATIVE_OUT)/$(1)/arrivals \
+	    --out $(CLOCK_NEGATIVE_OUT)/$(1) > $(CLOCK_NEGATIVE_OUT)/$(1).txt 2>&1; then \
+	    cat $(CLOCK_NEGATIVE_OUT)/$(1).txt; echo "clock-report-negative: FAIL, $(strip $(4)) passed"; exit 1; \
+	fi
+	@cat $(CLOCK_NEGATIVE_OUT)/$(1).txt
+	@grep -q '^clock_report: FAIL: .*$(strip $(3))' $(CLOCK_NEGATIVE_OUT)/$(1).txt \
+	    || { echo "clock-report-negative: FAIL, $(strip $(4)) failed for another reason"; exit 1; }
+endef
+
 clock-report-negative:
 	@rm -rf $(CLOCK_NEGATIVE_OUT) && mkdir -p $(CLOCK_NEGATIVE_OUT)/renamed $(CLOCK_NEGATIVE_OUT)/power
 	@test -s $(CLOCK_OUT)/arrivals/kanoite_spr_SS.tsv -a -s $(CLOCK_OUT)/arrivals/kanoite_plane_paths.tsv \
@@ -127,28 +147,6 @@ clock-report-negative:
 	@cat $(CLOCK_NEGATIVE_OUT)/power.txt
 	@grep -q '^clock_report: FAIL: .*no figure power_mw' $(CLOCK_NEGATIVE_OUT)/power.txt \
 	    || { echo "clock-report-negative: FAIL, the report without power failed for another reason"; exit 1; }
-	@rm -rf $(CLOCK_NEGATIVE_OUT)/paths && mkdir -p $(CLOCK_NEGATIVE_OUT)/paths
-	@cp -r $(CLOCK_OUT)/arrivals $(CLOCK_NEGATIVE_OUT)/paths/arrivals
-	@sed -i 2d $(CLOCK_NEGATIVE_OUT)/paths/arrivals/kanoite_plane_paths.tsv
-	@if $(PYTHON) scripts/clock_report.py --name paths --plane-netlist $(CLOCK_PLANE_BUILD)/final/kanoite_plane.v \
-	    --plane-signoff $(CLOCK_PLANE_SIGNOFF) $(CLOCK_NEGATIVE_ARGS) --arrivals $(CLOCK_NEGATIVE_OUT)/paths/arrivals \
-	    --out $(CLOCK_NEGATIVE_OUT)/paths > $(CLOCK_NEGATIVE_OUT)/paths.txt 2>&1; then \
-	    cat $(CLOCK_NEGATIVE_OUT)/paths.txt; echo "clock-report-negative: FAIL, a chain without its hold path passed"; \
-	    exit 1; \
-	fi
-	@cat $(CLOCK_NEGATIVE_OUT)/paths.txt
-	@grep -q '^clock_report: FAIL: .*no hold path through' $(CLOCK_NEGATIVE_OUT)/paths.txt \
-	    || { echo "clock-report-negative: FAIL, the chain without its path failed for another reason"; exit 1; }
-	@rm -rf $(CLOCK_NEGATIVE_OUT)/groups && mkdir -p $(CLOCK_NEGATIVE_OUT)/groups
-	@cp -r $(CLOCK_OUT)/arrivals $(CLOCK_NEGATIVE_OUT)/groups/arrivals
-	@sed -i '/\tdelay-line stage to stage\t/d' $(CLOCK_NEGATIVE_OUT)/groups/arrivals/kanoite_spr_func_SS_groups.tsv
-	@if $(PYTHON) scripts/clock_report.py --name groups --plane-netlist $(CLOCK_PLANE_BUILD)/final/kanoite_plane.v \
-	    --plane-signoff $(CLOCK_PLANE_SIGNOFF) $(CLOCK_NEGATIVE_ARGS) --arrivals $(CLOCK_NEGATIVE_OUT)/groups/arrivals \
-	    --out $(CLOCK_NEGATIVE_OUT)/groups > $(CLOCK_NEGATIVE_OUT)/groups.txt 2>&1; then \
-	    cat $(CLOCK_NEGATIVE_OUT)/groups.txt; echo "clock-report-negative: FAIL, a path file without a group passed"; \
-	    exit 1; \
-	fi
-	@cat $(CLOCK_NEGATIVE_OUT)/groups.txt
-	@grep -q '^clock_report: FAIL: .*no group delay-line stage to stage' $(CLOCK_NEGATIVE_OUT)/groups.txt \
-	    || { echo "clock-report-negative: FAIL, the path file without a group failed for another reason"; exit 1; }
+	$(call negative_arrivals,paths,$(NEGATIVE_DROP_PATH),no hold path through,a chain without its hold path)
+	$(call negative_arrivals,groups,$(NEGATIVE_DROP_GROUP),no group delay-line stage to stage,a path file without a group)
 	@echo "clock-report-negative: PASS, the report failed without hold cells, the power figure, a hold path or a path group"
