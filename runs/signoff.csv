@@ -44,16 +44,16 @@ kanoite_spr,timed_endpoints,48928
 kanoite_spr,wire_length_um,303056
 kanoite_spr_eco,bench_cells_per_kcycle,1000
 kanoite_spr_eco,bench_cycles,4475
-kanoite_spr_eco,cell_area_um2,6824.55
+kanoite_spr_eco,cell_area_um2,6626.46
 kanoite_spr_eco,core_area_um2,49442.9
 kanoite_spr_eco,die_area_um2,49612.8
 kanoite_spr_eco,excepted_endpoints,8
 kanoite_spr_eco,exceptions,4
-kanoite_spr_eco,hold_slack_ns,0.009958
+kanoite_spr_eco,hold_slack_ns,0.008364
 kanoite_spr_eco,max_delays_ns,0.8888
 kanoite_spr_eco,period_ns,0.8888
-kanoite_spr_eco,power_mw,364.324
-kanoite_spr_eco,setup_slack_ns,0.026968
+kanoite_spr_eco,power_mw,363.131
+kanoite_spr_eco,setup_slack_ns,0.032719
 kanoite_spr_eco,synth_cells,24388
 kanoite_spr_eco,timed_endpoints,48928
-kanoite_spr_eco,wire_length_um,315384
+kanoite_spr_eco,wire_length_um,303056
