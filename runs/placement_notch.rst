@@ -117,12 +117,15 @@ line in the good run's logs:
 
 ::
 
-   flow_negative: constraint-unmatched stopped the stage: unmatched objects in .../unmatched.sdc, first: [WARNING STA-0366] port 'no_such_port' not found
-   flow_negative: endpoint-unconstrained stopped the stage: gaps in the constraints: There are 89 output ports missing set_output_delay.; There are 89 unconstrained endpoints
    flow_negative: macro-halo stopped the stage: macro faults, first: u_cell_buffer.g_bank\[1\].u_bank.u_macro is inside the halo of u_cell_buffer.g_bank\[0\].u_bank.u_macro
-   flow_negative: macro-moved stopped the stage: DPL-0033
    flow_negative: supply-unconnected stopped the stage: 12002 of 24004 supply pins unconnected
    flow_negative: 13 passed, 0 failed
+
+The lines of the constraint-unmatched, endpoint-unconstrained and macro-moved
+cases quote the layout tool's messages (the port that is not found, the 89
+spine outputs without an output delay, and the detailed placer's stop), so they
+stand in *Tool log excerpts*, Negative tests of the flow's checks; all three
+stopped their stage.
 
 An overlap or a macro outside the core cannot serve as the floorplan's case,
 because the macro placer refuses both, so that case puts two banks inside each

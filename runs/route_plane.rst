@@ -182,11 +182,12 @@ The final netlist counts every cell but the taps and fillers, the 10 register
 files among them. The worst clock slew at TT is again at a clock buffer input
 (``clkbuf_2_0__f_clk/A``). The tree builder reported the registers 50.3 ps
 apart by the timer, derates and clock gates' enables included, within the
-30 ps bound on the tree's own skew:
+30 ps bound on the tree's own skew. The tree builder put the tree's own skew
+at 21.5 ps, with up to 18.1 ps more from routing, within that bound (its
+message is in *Tool log excerpts*, Clock tree of the routed plane):
 
 ::
 
-   [WARNING CTS-0912] The tree of clk has a skew of 21.5 ps, and routing may add 18.1 ps. That passes -max_skew.
    flow: register files clocked within 8.7 ps of the registers' mean arrival of 163.7 ps
    flow: SS setup 59.6 ps tns 0.0 ps hold 30.9 ps tns 0.0 ps
    flow: FF setup 197.4 ps tns 0.0 ps hold 14.6 ps tns 0.0 ps

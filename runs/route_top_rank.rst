@@ -21,11 +21,10 @@ top-route-8     density 0.82, the new straps, link bands     final            +2
 At a density of 0.65 the global placer spread about 1,900 spine cells into the
 4 um link bands at the die edges, 100 um from their logic (2,446 cells in the
 west band, against 579 before the change, most of them delay-line and ingress
-flops). Global routing then overflowed on M6 beside the west band:
-
-::
-
-   [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 228% near (4.6, 106.0) um.
+flops). Global routing then overflowed on M6 beside the west band: 6% of the
+die asked for more than detailed routing can fill, up to 228% near
+(4.6, 106.0) um (the router's message is in *Tool log excerpts*, Global route
+of top-route-5).
 
 At 0.82 about 500 spine cells still went into the east band. Placement repair
 then stopped with the worst path at -199 ps, from the stage-1 source select
