@@ -7,9 +7,20 @@ Release 1.2
 Release 1.2 plans the clock tree from the data flow and removes the hold-repair
 delay cells that the clock can make unneeded. The RTL, the testbench, the
 margins, the uncertainties, the derates and the die's port budgets are those of
-1.1, and no timing exception is added. Its layouts are those of commit c0f9ba8,
-and the ECO plane's of commit c00dd4f; release 1.1 stays buildable from commit
-323c040.
+1.1, and no timing exception is added. Its design is that of commit baefb71,
+whose ``make signoff`` run from a fresh clone, with an empty build folder (run
+clean-5), rebuilt both levels of the frozen design and of the ECO build and
+ended in SIGNOFF PASS on all four. The layouts that run built are those of
+commit c0f9ba8, and the ECO plane's of commit c00dd4f, where they were first
+built stage by stage: the netlists and DEF files are the same, byte for byte,
+and the GDS files differ only in their date fields. Later commits change only
+documents and run records.
+
+Release 1.1 stays buildable from its commit, 323c040: clone the repository,
+check out 323c040, make ``build/`` an empty folder or a link to one, and run
+``make signoff`` and ``make handoff handoff-eco``. Run clean-4 did so; the
+"before" column of the clock report (``runs/clock/release_1.1.txt``) comes from
+such a rebuild.
 
 What changed from 1.1:
 
@@ -61,13 +72,14 @@ Level                  Verdict       Setup (SS)   Hold (FF)
 ``kanoite_plane``      SIGNOFF PASS  +82.7 ps     +2.5 ps
 ``kanoite_spr``        SIGNOFF PASS  +32.7 ps     +8.4 ps
 ``kanoite_plane_eco``  SIGNOFF PASS  +43.0 ps     +2.4 ps
-``kanoite_spr_eco``    not run       n/a          n/a
+``kanoite_spr_eco``    SIGNOFF PASS  +32.7 ps     +8.4 ps
 =====================  ============  ===========  ===========
 
-The ECO build's top was not signed off for 1.2: its layout is the frozen top's,
-byte for byte, but its run of the sign-off command (about an hour) did not fit
-the session. It stays open. The line-rate stream of two links stays the listed
-miss, so by the project's definition 1.2 is not signed off either. New items:
+These are the figures of the whole runs plane-1.2, top-1.2, eco-plane-1.2 and
+eco-top-1.2, which wrote them to ``runs/signoff.csv``; run clean-5 passed the
+record check against them at all four levels. The line-rate stream of two links
+stays the listed miss, so by the project's definition 1.2 is not signed off.
+New items:
 
 - The plane's hold slack at sign-off is +2.5 ps (ECO plane +2.4 ps; 1.1:
   +12.6 ps), on a
@@ -78,7 +90,6 @@ miss, so by the project's definition 1.2 is not signed off either. New items:
   the top's tree is 29 ps longer at FF. Neither was worked on.
 - The plane's static drop is 0.997% of its 1.0% share.
 - Die cells are 84,915, below the requirements' "about 99,000".
-- ``make signoff`` was not run end to end from a fresh clone for 1.2.
 
 Release 1.1
 -----------

@@ -158,3 +158,51 @@ last and failed, as listed in the pending items (design review T1).
 After the run, ``make handoff`` and ``make handoff-eco`` in the same clone
 collected 34 files each into ``build/handoff`` and ``build/handoff_eco``, as
 in clean-3, in under two minutes.
+
+clean-5: release 1.2 from a clean checkout
+------------------------------------------
+
+Commit baefb71, ``make signoff`` from a fresh clone with an empty ``build/``
+folder, at the default thread counts (``SIGNOFF_THREADS=4``,
+``FLOW_THREADS=8``), with the clone beside the locked limits, then
+``make handoff handoff-eco`` in the same clone. No other run shared the machine
+with it. ``make signoff`` took 10,685 s (178 minutes), most of it in the four
+sign-off runs; the tops' whole runs took about 55 and 49 minutes, the mutation
+checks 3,187 s and 2,863 s of them. The hand-off took 98 s.
+
+::
+
+   SIGNOFF PASS kanoite_plane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kanoite_spr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kanoite_plane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kanoite_spr_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   make[1]: *** [tb/bench.mk:122: check-convergence-line-rate] Error 1
+
+The netlists and DEF files of all four levels are those that the flow built
+stage by stage in the working tree (commits c0f9ba8 and c00dd4f), byte for
+byte by their MD5 sums. The GDS files have the same size and the same records
+but for the dates of the library and structure headers (173, 257, 170 and 257
+such records for the plane, the top, the ECO plane and the ECO top), as read by
+a record-by-record comparison. The record check passed at every level against
+the whole runs plane-1.2, top-1.2, eco-plane-1.2 and eco-top-1.2, so their
+figures stand for this run: setup +82.7, +32.7, +43.0 and +32.7 ps at SS; hold
++2.5, +8.4, +2.4 and +8.4 ps at FF. The mutation checks caught 30 of 30 and
+20 of 20 drawn mutants at all four levels.
+
+The project's own checks passed: the reset runs of both builds, the SLVT
+shares of both synthesized and routed netlists (die 12.42% of 84,915 cells
+frozen, 12.38% of 85,311 ECO), the floorplan checks and their negative tests,
+the flow's and the clock stage's negative tests, flat timing of both builds
+(76 sections each; setup +23.9 and +25.8 ps at SS, hold +6.6 and +6.8 ps at
+FF) with its negative test, the scan shift simulation of both builds with its
+negative test, the spread-load drop check (1.96%) with its negative test, the
+clock report of both builds with its negative tests, the convergence check on
+the R1 streams and the ECO's equivalence check. The clock reports came out
+equal to those of the stage-by-stage builds, and ``runs/clock/release_1.2.txt``
+and ``release_1.2_eco.txt`` are this run's. The line-rate convergence stream
+ran last and failed, as listed in the pending items (design review T1).
+
+``make handoff`` and ``make handoff-eco`` collected 34 files each into
+``build/handoff`` and ``build/handoff_eco``. ``make readme-picture`` in the
+clone drew the README's picture again, equal byte for byte to the committed
+one.

@@ -150,6 +150,22 @@ with setup +43.0 ps at SS and hold +2.4 ps at FF. One earlier rerun of it failed
 its bench on a missing ECO case file, because the ECO reset runs rebuilt the
 patched tree while it ran; the cases were made again and the run repeated.
 
+The ECO build's top ran whole after these, on the same layouts, also
+with ``--record`` (run eco-top-1.2, 48 minutes):
+
+::
+
+   SIGNOFF PASS kanoite_spr_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +32.7 ps at SS, hold +8.4 ps at FF, drop 1.52% of the 2.0% share
+and workload power of the die 363.1 mW. ``make clock-report-eco`` then read it:
+2,251 hold cells on the die as in the frozen build (199 a plane, 1,455 in the
+top), 85,311 cells and 14,220.7 um2, and setup into the register files' write
+data at SS +33.4 ps (frozen build +105.3 ps), on a path from the count's
+``entry_row`` registers. Run clean-5 then rebuilt all four levels from a fresh
+clone of commit baefb71 and passed the record check on each (run record *Clean
+sign-off run*, clean-5).
+
 The top figures: setup +32.7 ps at SS, hold +8.4 ps at FF, workload power of
 the die 362.9 mW (1.1: 364.1 mW), leakage of the die 5.490 mW (1.1: 5.481 mW).
 The plane: setup +82.7 ps, hold +2.5 ps, drop 0.997% of its 1.0% share.
@@ -176,6 +192,3 @@ Not done
 
 - The rebuilt top's longer tree and the plane's wider register spread were not
   worked on.
-- ``make signoff`` was not run end to end from a fresh clone for release 1.2.
-- The ECO build's top was not run through the sign-off command, and
-  ``make clock-report-eco``, which reads that run's report, was not run.

@@ -41,3 +41,7 @@ plane-1.2,kanoite_plane,signoff,82.7,0.0,2.50,0,0,4692,c0f9ba8
 top-1.2,kanoite_spr,signoff,32.7,0.0,8.36,0,0,42630,c0f9ba8
 eco-plane-1.2,kanoite_plane,signoff,43.0,0.0,2.44,0,0,4708,c00dd4f
 eco-top-1.2,kanoite_spr,signoff,32.7,0.0,8.36,0,0,42630,c00dd4f
+clean-5 plane,kanoite_plane,signoff,82.7,0.0,2.50,0,0,4692,baefb71
+clean-5 top,kanoite_spr,signoff,32.7,0.0,8.36,0,0,42630,baefb71
+clean-5 eco plane,kanoite_plane,signoff,43.0,0.0,2.44,0,0,4708,baefb71
+clean-5 eco top,kanoite_spr,signoff,32.7,0.0,8.36,0,0,42630,baefb71
