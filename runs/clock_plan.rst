@@ -187,6 +187,19 @@ The clock stage's negative tests (``make check-clock-negative``) stopped the
 plane's stage with its files held to 0.1 ps (20.1 ps outside) and the top's with
 its stages held to 0.5 ps (4.6 ps apart at bit 283).
 
+Plane picture
+-------------
+
+.. image:: plane_1.2.png
+   :width: 480
+
+The routed plane of release 1.2, drawn from its final DEF (the same by MD5
+sum in the stage-by-stage build of commit c0f9ba8 and in run clean-5) by ``scripts/picture.py --def
+build/kanoite_plane/final/kanoite_plane.def --out runs/plane_1.2.png --width
+640``: register files in blue, flops and clock gates in dark green, other logic
+in light green, buffers and delay cells in orange, straps in pale violet and
+pins in red. The top with its four copies is the README's picture.
+
 Not done
 --------
 
