@@ -165,8 +165,8 @@ clean-5: release 1.2 from a clean checkout
 Commit baefb71, ``make signoff`` from a fresh clone with an empty ``build/``
 folder, at the default thread counts (``SIGNOFF_THREADS=4``,
 ``FLOW_THREADS=8``), with the clone beside the locked limits, then
-``make handoff handoff-eco`` in the same clone. No other run shared the machine
-with it. ``make signoff`` took 10,685 s (178 minutes), most of it in the four
+``make handoff handoff-eco`` in the same clone. Beside it ran only
+``make clock-report-eco`` in the working tree, for 28 s at its start. ``make signoff`` took 10,685 s (178 minutes), most of it in the four
 sign-off runs; the tops' whole runs took about 55 and 49 minutes, the mutation
 checks 3,187 s and 2,863 s of them. The hand-off took 98 s.
 

@@ -78,9 +78,9 @@ Release 1.2 rebuilt the frozen plane with a planned clock tree (run record
 patches, on a new base: the routed frozen plane of commit c0f9ba8, the layout
 that run clean-5 rebuilt from commit baefb71 with the same netlist and DEF. The
 outline, pins and macros are those of 1.1. The ECO stage's log in run
-clean-5 shows that the netlist change gave the same 74 inputs another signal,
-with the same 79 gates and 154 moved gate inputs, proved 508 nets equal and
-left none undecided, and brought the same 24 registers; of 14,492 cells 61 went
+clean-5 shows that the netlist change, as on the plane of 1.0, gave 74 inputs
+another signal, brought 79 gates and 24 registers and moved 154 gate inputs; it
+proved 508 nets equal and left none undecided; of 14,492 cells 61 went
 and 160 came, and 305 nets got other pins (its messages are in *Tool log excerpts*,
 Link-weight ECO on the plane of release 1.2). The ECO stage's own lines:
 
@@ -100,9 +100,8 @@ stage now moves such a flop to the nearest leaf of ungated registers (run
 record *Clock plan run: release 1.2*, Sign-off). After the change 76 endpoints
 missed setup by up to 129.1 ps, against 1.6 ps on the plane of 1.1; one repair
 round resized 20 cells and met them. The paths behind that figure were not
-kept, and its cause was not analysed. The frozen cells' counts differ from
-1.1's (14,492 against 16,143) because 1.2's plane carries about 1,600 fewer
-hold cells. The top again took the ECO plane's views with no change:
+kept, and its cause was not analysed. The frozen plane has 1,651 fewer cells than
+1.1's (14,492 against 16,143), 1,601 of them hold cells (199 against 1,800). The top again took the ECO plane's views with no change:
 
 ::
 

@@ -181,10 +181,10 @@ Cells, final netlist         not kept        13,455
 The final netlist counts every cell but the taps and fillers, the 10 register
 files among them. The worst clock slew at TT is again at a clock buffer input
 (``clkbuf_2_0__f_clk/A``). The tree builder reported the registers 50.3 ps
-apart by the timer, derates and clock gates' enables included, within the
-30 ps bound on the tree's own skew. The tree builder put the tree's own skew
-at 21.5 ps, with up to 18.1 ps more from routing, within that bound (its
-message is in *Tool log excerpts*, Clock tree of the routed plane):
+apart by the timer, derates and clock gates' enables included, and the tree's
+own skew at 21.5 ps, with up to 18.1 ps more from routing, within the 30 ps
+bound on it (its message is in *Tool log excerpts*, Clock tree of the routed
+plane):
 
 ::
 
