@@ -8,7 +8,13 @@ if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 if {$mode ni {func shift layout}} { error "kanoite_spr.sdc: no mode $mode" }
 
 # Clock
-set period [expr {$mode eq "shift" ? 5000.0 : 888.8}]
+# The functional period is 888.8 ps (1.125 GHz). A build of the 1.2 GHz speed grade names its period, 833.3 ps,
+# in KANOITE_PERIOD: the sign-off configuration sets it as a mode variable, the flow in the environment.
+set func_period 888.8
+if {[info exists ::env(KANOITE_PERIOD)]} { set func_period $::env(KANOITE_PERIOD) }
+if {[info exists ::KANOITE_PERIOD]} { set func_period $::KANOITE_PERIOD }
+if {$func_period ni {888.8 833.3}} { error "kanoite_spr.sdc: no speed grade of $func_period ps" }
+set period [expr {$mode eq "shift" ? 5000.0 : $func_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -90,5 +96,5 @@ if {$mode eq "shift"} {
 # rst_n is asynchronous and goes only to the two-stage synchronizer. Its wires and buffers are bounded to one
 # functional cycle from the pin, without the clock tree, and its hold check is dropped because the synchronizer
 # takes the release at either edge.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
