@@ -51,7 +51,8 @@ endef
 # Stamp of a stage's inputs: the stage reruns when their content changes, whatever their dates
 define write_stamp
 	@$(STAMP) $(1) $(filter-out flow-inputs,$(2)) --setting "$(3)" --setting "threads $(FLOW_THREADS)" \
-	    --setting "tool $(PNR)" --setting "platform $(FLOW_HOME)"
+	    --setting "tool $(PNR)" --setting "platform $(FLOW_HOME)" \
+	    $(if $(FLOW_GRADE),--setting "grade $(FLOW_GRADE) period $(KANOITE_PERIOD)")
 endef
 
 .PHONY: flow-inputs
@@ -88,8 +89,11 @@ $(stage)-$(2): $(3)/$(stage)/$(1).odb
 place-$(2): $(3)/detailplace/$(1).odb
 endef
 
-PLANE_INPUTS := flow/kanoite_plane/settings.tcl constraints/kanoite_plane.sdc $(FLOW_COMMON)
-TOP_INPUTS := flow/kanoite_spr/settings.tcl constraints/kanoite_spr.sdc $(FLOW_COMMON) \
+# A speed grade's build (FLOW_GRADE, read by flow/grade.mk) adds the grade's settings of each level
+PLANE_INPUTS := flow/kanoite_plane/settings.tcl $(if $(FLOW_GRADE),flow/kanoite_plane_$(FLOW_GRADE)/settings.tcl) \
+    constraints/kanoite_plane.sdc $(FLOW_COMMON)
+TOP_INPUTS := flow/kanoite_spr/settings.tcl $(if $(FLOW_GRADE),flow/kanoite_spr_$(FLOW_GRADE)/settings.tcl) \
+    constraints/kanoite_spr.sdc $(FLOW_COMMON) \
     $(TOP_PLANE_VIEWS)/kanoite_plane.lef $(TOP_PLANE_VIEWS)/kanoite_plane_SS.lib
 
 $(eval $(call level_rules,kanoite_plane,plane,$(PLANE_BUILD),$(PLANE_NETLIST),FLOW_NETLIST=$(PLANE_NETLIST),$(PLANE_INPUTS)))

@@ -15,8 +15,10 @@ source [file join $flow_dir common macros.tcl]
 if {![info exists ::env(FLOW_HOOK)] || ![file readable $::env(FLOW_HOOK)]} { error "FLOW_HOOK names no readable hook" }
 source $::env(FLOW_HOOK)
 if {[info commands repair_hold] eq ""} { error "$::env(FLOW_HOOK) defines no repair_hold" }
-# Settings of the level, or a trial copy of them (FLOW_SETTINGS)
-source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join $flow_dir $level settings.tcl]}]
+# Settings of the level, those of a speed grade (FLOW_GRADE: flow/LEVEL_GRADE/settings.tcl), or a trial copy of
+# either (FLOW_SETTINGS)
+set settings_folder [expr {[info exists ::env(FLOW_GRADE)] ? "${level}_$::env(FLOW_GRADE)" : $level}]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join $flow_dir $settings_folder settings.tcl]}]
 
 proc stage_file {stage extension} {
     return [file join $::build_dir $stage $::level.$extension]
@@ -39,6 +41,12 @@ proc read_lefs {} {
     foreach lef $::cell_lefs { read_lef $lef }
     foreach name $::macro_names { read_lef [file join $::lef_dir $name.lef] }
     foreach lef [block_lefs] { read_lef $lef }
+}
+
+# Repairs against crosstalk on wires into and over the hardened blocks, which no sign-off limit asks for, are
+# left to the layout tool's default unless the settings give noise_cures
+proc keep_noise_cures {} {
+    if {[info exists ::noise_cures]} { set_noise_cures $::noise_cures }
 }
 
 # Timing setup shared by every stage
@@ -136,6 +144,7 @@ proc check_supplies {} {
 proc open_stage {stage} {
     read_libraries
     read_db [stage_file $stage odb]
+    keep_noise_cures
     setup_timing
     puts "flow: $::level from $stage"
 }
@@ -150,6 +159,7 @@ proc open_stage_corners {stage corners} {
         foreach lib [block_libraries $corner_name] { read_liberty -corner $corner_name $lib }
     }
     read_db [stage_file $stage odb]
+    keep_noise_cures
     setup_timing
     puts "flow: $::level from $stage at [join $corners { and }]"
 }
