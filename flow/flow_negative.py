@@ -29,6 +29,10 @@ CLOCK_PASS_LINES = {
         "line scan skew": (r"^flow: cts scan hops between delay-line flops within .* bound", ["cts"]),
     },
 }
+CLOCK_PASS_LINES["kanoite_plane_1200"] = CLOCK_PASS_LINES["kanoite_plane"]
+CLOCK_PASS_LINES["kanoite_spr_1200"] = dict(CLOCK_PASS_LINES["kanoite_spr"], **{
+    "gate offset": (r"^flow: cts every planned clock gate within", ["cts"]),
+})
 
 # Bank moved onto its neighbour in a copy of the repaired database
 MOVE_BANK = """
@@ -63,7 +67,8 @@ class Runner:
         self.args = args
         self.level = args.level
         self.pnr = shlex.split(args.pnr)
-        self.settings = os.path.join(ROOT, "flow", self.level, "settings.tcl")
+        self.grade = os.environ.get("FLOW_GRADE", "")
+        self.settings = os.path.join(ROOT, "flow", self.level + ("_" + self.grade if self.grade else ""), "settings.tcl")
         self.sdc = os.path.join(ROOT, "constraints", self.level + ".sdc")
 
     def stage(self, name, script, folder, extra):
@@ -139,6 +144,12 @@ def line_skew(runner, folder):
     return runner.stage("cts", runner.script("cts"), folder, {"FLOW_SETTINGS": settings})
 
 
+def gate_offset(runner, folder):
+    runner.copy_stage("detailplace", folder)
+    settings = runner.settings_with(folder, ["set gate_offset_tolerance 0.1"])
+    return runner.stage("cts", runner.script("cts"), folder, {"FLOW_SETTINGS": settings})
+
+
 def supply_unconnected(runner, folder):
     runner.copy_stage("pins", folder)
     settings = runner.settings_with(folder, ["set ground_pins {^GND$}"])
@@ -169,6 +180,11 @@ CLOCK_TESTS = {
          r"delay-line stages \d+-\d+ are -?[0-9.]+ ps apart at bit \d+, over the 0.5 ps bound"),
     ],
 }
+CLOCK_TESTS["kanoite_plane_1200"] = CLOCK_TESTS["kanoite_plane"]
+CLOCK_TESTS["kanoite_spr_1200"] = CLOCK_TESTS["kanoite_spr"] + [
+    ("gate-offset", "the rank stage gate's registers held to their offset within 0.1 ps", gate_offset,
+     r"planned clock gates clock their registers outside their offset \+/- 0.1 ps"),
+]
 
 
 def main():
@@ -187,8 +203,9 @@ def main():
     failed = 0
 
     # Each check passes on the good build
-    pass_lines = PASS_LINES if args.group == "placement" else CLOCK_PASS_LINES[args.level]
-    tests = TESTS if args.group == "placement" else CLOCK_TESTS[args.level]
+    key = args.level + ("_" + runner.grade if runner.grade else "")
+    pass_lines = PASS_LINES if args.group == "placement" else CLOCK_PASS_LINES[key]
+    tests = TESTS if args.group == "placement" else CLOCK_TESTS[key]
     for check, (pattern, stages) in pass_lines.items():
         for stage in stages:
             log = os.path.join(args.build, stage, stage + ".log")
@@ -215,7 +232,7 @@ def main():
             print("flow_negative: %s NOT caught (exit %d)\n%s" % (name, code, tail), flush=True)
             failed += 1
 
-    passed = len(TESTS) + sum(len(stages) for _, stages in PASS_LINES.values()) - failed
+    passed = len(tests) + sum(len(stages) for _, stages in pass_lines.values()) - failed
     print("flow_negative: %d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 

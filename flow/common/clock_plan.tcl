@@ -123,7 +123,7 @@ proc sdc_derates {} {
 
 # Nets of the built tree ahead of every clock gate, with the early arrival at each driver's output
 # Only buffers are followed from the clock's source, so that no file is tapped behind a gate.
-proc tree_taps {} {
+proc tree_taps {{arrival arrival_min_rise}} {
     set block [ord::get_db_block]
     set taps {}
     set queue [list [$block findNet $::file_clock_source]]
@@ -137,7 +137,7 @@ proc tree_taps {} {
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} continue
             set pin [get_pins "[$inst getName]/Y"]
-            lappend taps [list [$output getName] [get_property $pin arrival_min_rise] [$inst getLocation]]
+            lappend taps [list [$output getName] [get_property $pin $arrival] [$inst getLocation]]
             lappend queue $output
         }
     }
@@ -428,4 +428,128 @@ proc check_line_skew {label} {
     if {abs($skew) > $::line_skew_bound} {
         error "scan hop $hop is [format %.1f $skew] ps apart, over the [format %.1f $::line_skew_bound] ps bound"
     }
+}
+
+# Clock gates clocked late on purpose
+
+# Clock pins of the registers behind a clock gate, through its own subtree of buffers
+proc gated_clock_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[string match clkbuf* [$inst getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    if {![llength $pins]} { error "no registers behind [$gate getName]" }
+    return $pins
+}
+
+# Mean late arrival at the given pins, and at every register's clock pin with macros and planes left out
+proc late_mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc register_late_mean {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set reference [get_property [get_property $pin instance] ref_name]
+        if {$reference in $::macro_names} continue
+        if {[info exists ::plane_master] && $reference eq $::plane_master} continue
+        lappend pins $pin
+    }
+    if {![llength $pins]} { error "no register clock pins to take a mean of" }
+    return [late_mean_arrival $pins]
+}
+
+proc planned_gate {name} {
+    set gate [[ord::get_db_block] findInst $name]
+    if {$gate eq "NULL"} { error "no clock gate $name" }
+    return $gate
+}
+
+# Late offset of the registers behind a gate from the registers' mean
+proc gate_offset {gate} {
+    return [expr {[late_mean_arrival [gated_clock_pins $gate]] - [register_late_mean]}]
+}
+
+# Tap a gate's clock pin from the tree net that brings its registers nearest their planned offset
+# The registers move with the gate's clock pin, so the pin's target is its arrival plus what they lack. The nets
+# whose driver arrives up to the window below that target are tried, nearest first. The delay line's own subtree
+# is left out, since a load there would move its stages against each other.
+proc choose_gate_tap {name offset} {
+    set block [ord::get_db_block]
+    set gate [planned_gate $name]
+    set clock [$gate findITerm CLK]
+    set pin [get_pins "[$gate getName]/CLK"]
+    set target [expr {[get_property $pin arrival_max_rise] + $offset - [gate_offset $gate]}]
+    lassign [$gate getLocation] x y
+    set candidates {}
+    foreach tap [tree_taps arrival_max_rise] {
+        lassign $tap net arrival location
+        if {[string match *line_clock_net $net]} continue
+        if {$arrival > $target || $arrival < $target - $::gate_tap_window} continue
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        lappend candidates [list $net $distance]
+    }
+    lappend candidates [list [[$clock getNet] getName] 0]
+    set candidates [lrange [lsort -integer -index 1 $candidates] 0 [expr {$::gate_tap_tries - 1}]]
+    set best ""
+    foreach candidate $candidates {
+        $clock disconnect
+        $clock connect [$block findNet [lindex $candidate 0]]
+        estimate_parasitics -placement
+        set gap [expr {abs([gate_offset $gate] - $offset)}]
+        if {$best eq "" || $gap < [lindex $best 1]} { set best [list [lindex $candidate 0] $gap] }
+    }
+    $clock disconnect
+    $clock connect [$block findNet [lindex $best 0]]
+    estimate_parasitics -placement
+    puts [format "flow: %s tapped from %s, its registers %.1f ps from their planned offset of %.1f ps (%d nets tried)" \
+        $name [lindex $best 0] [lindex $best 1] $offset [llength $candidates]]
+}
+
+proc plan_gate_offsets {} {
+    if {![info exists ::file_clock_source] || $::file_clock_source eq ""} {
+        set ::file_clock_source [[[[ord::get_db_block] findBTerm clk] getNet] getName]
+    }
+    dict for {name offset} $::gate_offsets { choose_gate_tap $name $offset }
+}
+
+# Gates whose registers stand more than half the tolerance from their offset
+proc gates_off_plan {} {
+    set found {}
+    dict for {name offset} $::gate_offsets {
+        if {abs([gate_offset [planned_gate $name]] - $offset) > $::gate_offset_tolerance / 2.0} { lappend found $name }
+    }
+    return $found
+}
+
+# Late offset of each planned gate's registers at SS, within the tolerance of the plan
+proc check_gate_offsets {label} {
+    set mean [register_late_mean]
+    set faults 0
+    set widest 0.0
+    dict for {name offset} $::gate_offsets {
+        set pins [gated_clock_pins [planned_gate $name]]
+        set built [expr {[late_mean_arrival $pins] - $mean}]
+        set widest [expr {max($widest, abs($built - $offset))}]
+        puts [format "flow: %s %s clocks %d registers %.1f ps after the registers' mean of %.1f ps at SS (plan %.1f)" \
+            $label $name [llength $pins] $built $mean $offset]
+        if {abs($built - $offset) > $::gate_offset_tolerance} { incr faults }
+    }
+    if {$faults} {
+        error "$faults planned clock gates clock their registers outside their offset +/- $::gate_offset_tolerance ps"
+    }
+    puts [format "flow: %s every planned clock gate within %.1f ps of its offset" $label $widest]
 }

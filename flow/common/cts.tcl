@@ -59,5 +59,8 @@ if {$file_clock_plan} {
     puts [format "flow: planned register file offset %.1f ps at FF" $file_offset]
 }
 
+# Tap the gates whose registers are clocked late on purpose
+if {[info exists gate_offsets]} { plan_gate_offsets }
+
 source [file join $flow_dir common post_cts.tcl]
 exit

@@ -17,12 +17,19 @@ estimate_parasitics -placement
 # Timing repair moves the registers' mean too, so the files are checked against it once more after hold
 # repair, and hold is repaired again behind any file that is tapped anew.
 proc retap_moved_files {} {
-    if {!$::file_clock_plan} { return 0 }
+    set count 0
+    if {[info exists ::gate_offsets]} {
+        foreach name [gates_off_plan] {
+            choose_gate_tap $name [dict get $::gate_offsets $name]
+            incr count
+        }
+    }
+    if {!$::file_clock_plan} { return $count }
     set moved [files_off_plan $::file_buffers $::file_offset $::file_offset_tolerance]
     if {[llength $moved]} {
         choose_file_taps $moved [expr {[register_mean_arrival] - $::file_offset}] $::file_offset_tolerance
     }
-    return [llength $moved]
+    return [expr {$count + [llength $moved]}]
 }
 repair_design
 retap_moved_files
@@ -47,6 +54,7 @@ report_stage cts
 if {!$file_clock_plan} { set file_offset 0.0 }
 check_file_offset $file_offset $file_offset_tolerance cts
 if {[info exists line_gates]} { check_line_skew cts }
+if {[info exists gate_offsets]} { check_gate_offsets cts }
 
 # Compare the planes' registers with the level's own
 # A plane's registers sit behind its clock pin by its own tree, which its SS view gives as max_clock_tree_path
