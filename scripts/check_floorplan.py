@@ -200,14 +200,45 @@ def rotate(orient, x, y):
             "FE": (y, x), "FW": (-y, -x)}[orient]
 
 
-def read_settings(path):
-    """Plain 'set NAME VALUE' lines of a settings file, braces kept as the value's text."""
+def read_settings(path, _sourcing=()):
+    """Plain 'set NAME VALUE' lines of a settings file, braces kept as the value's text. A 'source' line at the
+    start of a line reads the named settings file at that point, so that the lines after it override its values
+    (a speed grade's settings read the released level's first)."""
     values = {}
     text = open(path).read()
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\[[^\]]*\]|\"[^\"]*\"|\S+)", text, re.M):
+    here = os.path.realpath(path)
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\[[^\]]*\]|\"[^\"]*\"|\S+)|^source\s+(.*?)\s*$", text, re.M):
+        if match.group(3) is not None:
+            sourced = sourced_path(match.group(3), path)
+            if os.path.realpath(sourced) in _sourcing + (here,):
+                raise CheckError("settings %s source %s again" % (path, sourced))
+            values.update(read_settings(sourced, _sourcing + (here,)))
+            continue
         value = match.group(2).strip("{}\"")
         values[match.group(1)] = value
     return values
+
+
+def sourced_path(argument, path):
+    """File of a settings file's 'source' line: a plain path from the project's root, or [file join ...] of words
+    and $::flow_dir (the flow's folder, as flow/common/flow.tcl sets it). Anything else cannot be followed."""
+    argument = re.sub(r"\s*(;|#).*$", "", argument).strip()
+    join = re.fullmatch(r"\[\s*file\s+join\s+(.*?)\s*\]", argument)
+    words = join.group(1).split() if join else [argument]
+    parts = []
+    for word in words:
+        if word in ("$::flow_dir", "$flow_dir", "${::flow_dir}", "${flow_dir}"):
+            parts.append(os.path.join(ROOT, "flow"))
+        elif re.search(r"[$\[\]{}\"\\]", word) or not word:
+            raise CheckError("settings %s source %s, which this check cannot follow" % (path, argument))
+        else:
+            parts.append(word)
+    sourced = os.path.join(*parts)
+    if not os.path.isabs(sourced):
+        sourced = os.path.join(ROOT, sourced)
+    if not os.path.isfile(sourced):
+        raise CheckError("settings %s source %s, which is no file" % (path, sourced))
+    return sourced
 
 
 def number(settings, name):
@@ -315,12 +346,19 @@ def overlap(a, b, gap=0.0):
 # Checks
 
 class Report:
-    def __init__(self):
+    def __init__(self, skip=()):
         self.failures = 0
         self.passes = 0
         self.results = {}
+        self.skip = set(skip)
+        self.skipped = set()
 
     def check(self, name, ok, detail):
+        if name in self.skip:
+            self.skipped.add(name)
+            print("%-4s %-28s %s (%s, skipped by --skip)" % ("SKIP", name, detail, "PASS" if ok else "FAIL"),
+                  flush=True)
+            return
         ok = bool(ok)
         self.results[name] = ok and self.results.get(name, True)
         status = "PASS" if ok else "FAIL"
@@ -971,6 +1009,293 @@ def check_top(report, layout, netlist, settings, block_lef):
                  "chains 0 to 15 through the planes%s" % ((", " + "; ".join(faults[:3])) if faults else ""))
 
 
+# Footprint against a released layout (--compare): outline, signal pins, macros and blocks, routing layers
+
+FOOTPRINT_CHECKS = ["footprint:outline", "footprint:pins", "footprint:macros", "footprint:layers"]
+SUPPLY_PINS = ("VDD", "VSS")
+# Words of a regular net's wiring that are neither a layer, a via nor a point; those listed with 1 take a value
+WIRING_WORDS = {"ROUTED": 0, "FIXED": 0, "COVER": 0, "NOSHIELD": 0, "NEW": 0, "RECT": 0, "TAPER": 0,
+                "VIRTUAL": 0, "TAPERRULE": 1, "STYLE": 1, "MASK": 1, "SHIELD": 1, "+": 0, "*": 0}
+FOOTPRINT_CACHE = {}
+
+
+def strict_section(text, name, path):
+    """Body of a DEF section and its declared count; a missing section is an error, not an empty one."""
+    match = re.search(r"^%s\s+(\d+)\s*;(.*?)^END %s\b" % (name, name), text, re.M | re.S)
+    if not match:
+        raise CheckError("%s has no %s section" % (path, name))
+    return int(match.group(1)), match.group(2)
+
+
+def statements(body, count, name, path):
+    """Statements of a section, each '- NAME ... ;', as many as the section declares."""
+    found = [s.strip() for s in body.split(";") if s.strip()]
+    if len(found) != count or any(not s.startswith("-") for s in found):
+        raise CheckError("%s declares %d %s and holds %d statements" % (path, count, name, len(found)))
+    return found
+
+
+def via_layers(def_text):
+    """Metal layers of each via: the technology LEF's fixed vias and the DEF's own (VIAS section)."""
+    vias = {}
+    tech = open(os.path.join(LEF_DIR, TECH_LEF)).read()
+    for match in re.finditer(r"^VIA\s+(\S+)[^\n]*\n(.*?)^END\s+\1\s*$", tech, re.M | re.S):
+        vias[match.group(1)] = {layer for layer in re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M)
+                                if layer in LAYER_ORDER}
+    match = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS\b", def_text, re.M | re.S)
+    for chunk in (match.group(1).split(";") if match else []):
+        words = chunk.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        layers = set()
+        for lower, upper in re.findall(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", chunk):
+            layers.update((lower, upper))
+        layers.update(re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", chunk))
+        vias[words[1]] = {layer for layer in layers if layer in LAYER_ORDER}
+    return vias
+
+
+def wiring_layers(chunk, vias, unknown):
+    """Metal layers of a regular net's wiring, its vias' layers included; None for a net without wiring."""
+    match = re.search(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)\b", chunk)
+    if not match:
+        return None
+    wiring = chunk[match.start():]
+    stop = re.search(r"\+\s+(?!ROUTED\b|FIXED\b|COVER\b|NOSHIELD\b|SHIELD\b)[A-Z]\w*", wiring[1:])
+    if stop:
+        wiring = wiring[:stop.start() + 1]
+    words = re.sub(r"\([^)]*\)", " ", wiring).split()
+    layers = set()
+    skip = 0
+    for word in words:
+        if skip:
+            skip -= 1
+        elif word in WIRING_WORDS:
+            skip = WIRING_WORDS[word]
+        elif word in LAYER_ORDER:
+            layers.add(word)
+        elif re.fullmatch(r"-?\d+", word):
+            continue
+        elif word in vias:
+            layers.update(vias[word])
+        else:
+            unknown.add(word)
+    return layers
+
+
+def read_footprint(path):
+    """Outline, pins, components and the signal wiring's layers of a DEF, as written, in its own units."""
+    stat = os.stat(path)
+    key = (os.path.realpath(path), stat.st_mtime, stat.st_size)
+    if key in FOOTPRINT_CACHE:
+        return FOOTPRINT_CACHE[key]
+    text = open(path).read()
+    units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    name = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    die = re.search(r"^DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text, re.M)
+    if not units or not name or not die:
+        raise CheckError("%s has no %s" % (path, "UNITS" if not units else "DESIGN" if not name else "DIEAREA"))
+    units = float(units.group(1))
+    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    if len(points) == 2:
+        (x1, y1), (x2, y2) = points
+        points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+    footprint = {"path": path, "name": name.group(1), "units": units, "die": points, "components": {},
+                 "pins": {}, "wiring": {}, "unrouted": 0, "supply_nets": 0, "unknown_vias": set()}
+
+    count, body = strict_section(text, "COMPONENTS", path)
+    for statement in statements(body, count, "components", path):
+        words = statement.split()
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
+        footprint["components"][words[1]] = {
+            "master": words[2], "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) if place else None, "y": int(place.group(3)) if place else None,
+            "orient": place.group(4) if place else None}
+
+    count, body = strict_section(text, "PINS", path)
+    for statement in statements(body, count, "pins", path):
+        pin_name = statement.split()[1]
+        ports = []
+        for port in (re.split(r"\+\s+PORT\b", statement)[1:] or [statement]):
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+            shapes = [" ".join(m.split()) for m in re.findall(
+                r"\+\s+((?:LAYER|POLYGON|VIA)\s+[^+]*?(?:\+\s+(?:MASK|SPACING|DESIGNRULEWIDTH)\s+\d+\s+)*"
+                r"(?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+)", port)]
+            ports.append({"status": place.group(1) if place else "UNPLACED",
+                          "at": (int(place.group(2)), int(place.group(3))) if place else None,
+                          "orient": place.group(4) if place else None, "shapes": shapes})
+        # Everything the pin says but its net's name, so that no part of it goes uncompared
+        text_of = " ".join(re.sub(r"\+\s+NET\s+\S+", "", statement).split())
+        footprint["pins"][pin_name] = {"direction": field(statement, "DIRECTION"), "use": field(statement, "USE"),
+                                       "ports": ports, "text": text_of}
+
+    vias = via_layers(text)
+    count, body = strict_section(text, "NETS", path)
+    for statement in statements(body, count, "nets", path):
+        net = statement.split()[1]
+        if field(statement, "USE") in ("POWER", "GROUND"):
+            footprint["supply_nets"] += 1
+            continue
+        layers = wiring_layers(statement, vias, footprint["unknown_vias"])
+        if layers is None:
+            footprint["unrouted"] += 1
+            continue
+        for layer in layers:
+            footprint["wiring"].setdefault(layer, []).append(net)
+    FOOTPRINT_CACHE[key] = footprint
+    return footprint
+
+
+def um(footprint, value):
+    return value / footprint["units"]
+
+
+def outline_key(footprint):
+    """The die's vertices in 0.1 nm, from the lowest left one on, in the direction that sorts first."""
+    points = [(round(x * 10000 / footprint["units"]), round(y * 10000 / footprint["units"])) for x, y in
+              footprint["die"]]
+    turns = []
+    for order in (points, points[::-1]):
+        start = order.index(min(order))
+        turns.append(tuple(order[start:] + order[:start]))
+    return min(turns)
+
+
+def describe_outline(footprint, level):
+    points = [(um(footprint, x), um(footprint, y)) for x, y in footprint["die"]]
+    xs, ys = [p[0] for p in points], [p[1] for p in points]
+    text = "%.3f x %.3f um, %d vertices" % (max(xs) - min(xs), max(ys) - min(ys), len(points))
+    if level == "kanoite_spr":
+        left, right, floor = notch_of(points)
+        text += ", notch x %.3f to %.3f floor %.3f" % (left, right, floor)
+    return text
+
+
+def describe_pin(footprint, pin):
+    ports = []
+    for port in pin["ports"]:
+        at = ("(%.3f %.3f)" % (um(footprint, port["at"][0]), um(footprint, port["at"][1]))) if port["at"] else "()"
+        layers = "/".join(sorted({s.split()[1] for s in port["shapes"] if s.startswith("LAYER")})) or "no layer"
+        ports.append("%s %s %s on %s" % (port["status"], at, port["orient"] or "", layers))
+    return "; ".join(ports) or "no port"
+
+
+def pin_difference(new, old, name):
+    a, b = new["pins"][name], old["pins"][name]
+    if a["direction"] != b["direction"] or a["use"] != b["use"]:
+        return "%s is %s %s, released %s %s" % (name, a["direction"], a["use"], b["direction"], b["use"])
+    scaled = lambda f, p: [dict(q, at=q["at"] and (um(f, q["at"][0]), um(f, q["at"][1]))) for q in p["ports"]]
+    if new["units"] == old["units"] and a["text"] == b["text"]:
+        return None
+    if new["units"] != old["units"] and scaled(new, a) == scaled(old, b):
+        return None
+    if describe_pin(new, a) != describe_pin(old, b):
+        return "%s %s, released %s" % (name, describe_pin(new, a), describe_pin(old, b))
+    if [p["shapes"] for p in a["ports"]] != [p["shapes"] for p in b["ports"]]:
+        return "%s shape %s, released %s" % (name, " ".join(s for p in a["ports"] for s in p["shapes"]),
+                                             " ".join(s for p in b["ports"] for s in p["shapes"]))
+    return "%s written as '%s', released '%s'" % (name, a["text"][:80], b["text"][:80])
+
+
+def check_footprint(report, level, def_file, compare, lefs):
+    """The layout against the released one on the footprint's items, each a check line; a file or section that
+    cannot be read fails every item not yet reported."""
+    done = set()
+
+    def item(name, ok, detail):
+        done.add(name)
+        report.check(name, ok, detail)
+
+    try:
+        print("check_floorplan: footprint of %s against %s" % (def_file, compare), flush=True)
+        new, old = read_footprint(def_file), read_footprint(compare)
+        for footprint in (new, old):
+            if footprint["name"] != level:
+                raise CheckError("%s holds %s, not %s" % (footprint["path"], footprint["name"], level))
+
+        same = outline_key(new) == outline_key(old)
+        item("footprint:outline", same, "die %s, %s%s" % (
+            describe_outline(new, level), "same as released" if same else "released ",
+            "" if same else describe_outline(old, level)))
+
+        signal = sorted(n for n, p in old["pins"].items() if p["use"] not in ("POWER", "GROUND")
+                        and n not in SUPPLY_PINS)
+        supply = sorted(n for n, p in old["pins"].items() if n not in signal)
+        new_signal = {n for n, p in new["pins"].items() if p["use"] not in ("POWER", "GROUND")
+                      and n not in SUPPLY_PINS}
+        missing = [n for n in signal if n not in new["pins"]]
+        extra = sorted(new_signal - set(signal))
+        changed = [d for d in (pin_difference(new, old, n) for n in signal if n in new["pins"]) if d]
+        faults = (["missing %s" % ", ".join(missing[:3])] if missing else []) + \
+                 (["not released %s" % ", ".join(extra[:3])] if extra else []) + changed[:3]
+        item("footprint:pins", signal and not missing and not extra and not changed,
+             "%d signal pins%s; supply pins %s left out (their straps may differ)" % (
+                 len(signal), (": %d differ, %d missing, %d not released: %s" % (
+                     len(changed), len(missing), len(extra), "; ".join(faults))) if faults else
+                 " equal to the released in name, direction, layer, shape, place, orientation and status" if signal
+                 else ", none in the released layout", "/".join(supply) or "(none)"))
+
+        masters = {c["master"] for f in (new, old) for c in f["components"].values()}
+        unknown = sorted(m for m in masters if m not in lefs)
+        if unknown:
+            raise CheckError("no LEF for master %s" % ", ".join(unknown[:3]))
+        blocks = {m for m in masters if lefs[m]["class"].startswith("BLOCK")}
+        macros = sorted(n for n, c in old["components"].items() if c["master"] in blocks)
+        new_macros = {n for n, c in new["components"].items() if c["master"] in blocks}
+        faults = ["missing %s" % n for n in macros if n not in new_macros]
+        faults += ["%s is not released" % n for n in sorted(new_macros - set(macros))]
+        for name in macros:
+            if name not in new_macros:
+                continue
+            a, b = new["components"][name], old["components"][name]
+            same_place = a["x"] is not None and b["x"] is not None and \
+                a["x"] * old["units"] == b["x"] * new["units"] and a["y"] * old["units"] == b["y"] * new["units"]
+            if a["master"] != b["master"] or a["status"] != b["status"] or a["orient"] != b["orient"] or \
+                    not same_place:
+                faults.append("%s %s %s at %s %s, released %s %s at %s %s" % (
+                    name, a["master"], a["status"], coords(new, a), a["orient"], b["master"], b["status"],
+                    coords(old, b), b["orient"]))
+        kinds = defaultdict(int)
+        for name in macros:
+            kinds[old["components"][name]["master"]] += 1
+        item("footprint:macros", macros and not faults,
+             "%d macros and blocks (%s)%s" % (len(macros), ", ".join("%d %s" % (n, m) for m, n in sorted(
+                 kinds.items())) or "none in the released layout",
+                 (": " + "; ".join(faults[:3]) + ("; %d more" % (len(faults) - 3) if len(faults) > 3 else ""))
+                 if faults else ", each in the released master, place, orientation and status"))
+
+        top = TOP_LAYER[level]
+        describe = lambda f: "/".join(sorted(f["wiring"], key=LAYER_ORDER.index)) or "none"
+        faults = []
+        if new["unknown_vias"] or old["unknown_vias"]:
+            faults.append("vias of unknown layers %s" % ", ".join(sorted(new["unknown_vias"] |
+                                                                        old["unknown_vias"])[:3]))
+        if bool(new["wiring"]) != bool(old["wiring"]):
+            faults.append("signal wiring in %s only, not the same stage" % ("this layout" if new["wiring"]
+                                                                            else "the released layout"))
+        above = [layer for layer in new["wiring"] if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top)]
+        if above:
+            layer = max(above, key=LAYER_ORDER.index)
+            faults.append("%d nets on %s above %s (%s)" % (len(new["wiring"][layer]), layer, top,
+                                                          ", ".join(new["wiring"][layer][:3])))
+        routed = len({n for nets in new["wiring"].values() for n in nets})
+        item("footprint:layers", not faults,
+             "signal wiring of %d nets on %s, released %s, limit %s (released top layer)%s" % (
+                 routed, describe(new), describe(old), top,
+                 (": " + "; ".join(faults)) if faults else
+                 ", nothing above it" if new["wiring"] else ", neither layout is routed"))
+    except (CheckError, OSError, KeyError, ValueError, AttributeError, IndexError, TypeError) as error:
+        for name in FOOTPRINT_CHECKS:
+            if name not in done:
+                report.check(name, False, "not compared, %s: %s" % (type(error).__name__, error))
+
+
+def coords(footprint, comp):
+    if comp["x"] is None:
+        return "unplaced"
+    return "%.3f %.3f" % (um(footprint, comp["x"]), um(footprint, comp["y"]))
+
+
 # Faults for the negative test, each a textual change of a good DEF
 
 def break_def(text, fault, layout):
@@ -1020,20 +1345,40 @@ def break_def(text, fault, layout):
         net = netlist.net(sorted(firsts)[0], "QN")
         text = re.sub(r" \( PIN scan_out\[16\] \)", "", text, 1)
         return re.sub(r"(^    - %s \([^;+]*)" % re.escape(net), r"\1 ( PIN scan_out[16] )", text, 1, re.M)
+    if fault == "footprint-macro":
+        # One macro a site east (one register file in the plane, the sequence macro at the top)
+        master = "fakeregfile_128x64" if layout.design["name"] == "kanoite_plane" else "fakeregfile_64x64"
+        site = re.search(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M)
+        return re.sub(r"( %s \+ (?:SOURCE \w+ \+ )?(?:FIXED|PLACED) \(\s*)(-?\d+)" % master,
+                      lambda m: m.group(1) + str(int(m.group(2)) + int(site.group(1))), text, 1)
+    if fault == "footprint-pin":
+        # One signal pin a track along its edge, or along the notch floor at the top
+        port = "cel_data[0]" if layout.design["name"] == "kanoite_plane" else "in_data[0]"
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        edge, _, layer = pin_edge(layout, layout.design["pins"][port]["shapes"])
+        axis = "Y" if edge in ("west", "east") else "X"
+        step = round(layout.design["tracks"][(axis, layer)][1] * units)
+        match = re.search(r"^\s*- %s \+[^;]*?\+ (?:FIXED|PLACED) \(\s*(-?\d+)\s+(-?\d+)" % re.escape(port), text, re.M)
+        group = 2 if axis == "Y" else 1
+        return text[:match.start(group)] + str(int(match.group(group)) + step) + text[match.end(group):]
     raise CheckError("no fault %s" % fault)
 
+
+# Faults of the footprint against the released layout (--compare), each with the check that must catch it
+FOOTPRINT_FAULTS = {"footprint-macro": "footprint:macros", "footprint-pin": "footprint:pins"}
 
 FAULTS = {"kanoite_plane": ["macro-orientation", "pin-side", "pin-layer", "halo", "chain-break", "utilization",
                             "supply-layer", "band-end"],
           "kanoite_spr": ["sync-chain-end", "pin-side", "chain-break", "tracks", "notch", "notch-width", "sliver"]}
 
 
-def run_checks(level, def_file, settings_path, block_lef):
-    report = Report()
+def run_checks(level, def_file, settings_path, block_lef, compare=None, skip=()):
+    report = Report(skip)
+    lefs = None
+    lef_paths = [os.path.join(LEF_DIR, name) for name in CELL_LEFS] + ([block_lef] if block_lef else [])
     try:
         print("check_floorplan: %s from %s and %s" % (level, def_file, settings_path), flush=True)
         settings = read_settings(settings_path)
-        lef_paths = [os.path.join(LEF_DIR, name) for name in CELL_LEFS] + ([block_lef] if block_lef else [])
         for path in lef_paths:
             if not os.path.exists(path):
                 raise CheckError("missing LEF %s" % path)
@@ -1067,21 +1412,33 @@ def run_checks(level, def_file, settings_path, block_lef):
         check_layers(report, layout, level, settings)
     except (CheckError, OSError, KeyError, ValueError, AttributeError, IndexError, TypeError) as error:
         report.check("check:ran", False, "%s: %s" % (type(error).__name__, error))
+    if compare:
+        if lefs is None:
+            try:
+                lefs = read_lef(lef_paths)
+            except (OSError, ValueError, IndexError) as error:
+                print("check_floorplan: LEFs unread, %s: %s" % (type(error).__name__, error), flush=True)
+                lefs = {}
+        check_footprint(report, level, def_file, compare, lefs)
+    for name in sorted(report.skip - report.skipped):
+        report.check("check:skip", False, "no check named %s was run" % name)
     verdict = "FAIL" if report.failures or not report.passes else "PASS"
     print("check_floorplan: %s, %d passed, %d failed" % (verdict, report.passes, report.failures), flush=True)
     return verdict, report.results
 
 
-def negative(level, def_file, settings_path, block_lef, folder):
-    """Each fault must fail a check that the good design passes."""
+def negative(level, def_file, settings_path, block_lef, folder, compare=None, skip=()):
+    """Each fault must fail a check that the good design passes. Against a released layout (compare), the faults
+    are those of the footprint, and each must fail the footprint check named for it."""
     os.makedirs(folder, exist_ok=True)
     print("check_floorplan: negative test of %s, first on the good design" % level, flush=True)
-    _, good = run_checks(level, def_file, settings_path, block_lef)
+    _, good = run_checks(level, def_file, settings_path, block_lef, compare, skip)
     text = open(def_file).read()
     lef_paths = [os.path.join(LEF_DIR, name) for name in CELL_LEFS] + ([block_lef] if block_lef else [])
     layout = Layout(read_def(def_file), read_lef(lef_paths))
     missed = []
-    for fault in FAULTS[level]:
+    faults = sorted(FOOTPRINT_FAULTS) if compare else FAULTS[level]
+    for fault in faults:
         broken = break_def(text, fault, layout)
         if broken == text:
             print("check_floorplan: fault %s changed nothing" % fault)
@@ -1090,15 +1447,25 @@ def negative(level, def_file, settings_path, block_lef, folder):
         path = os.path.join(folder, "%s.def" % fault)
         open(path, "w").write(broken)
         print("check_floorplan: fault %s in %s" % (fault, path), flush=True)
-        _, results = run_checks(level, path, settings_path, block_lef)
+        _, results = run_checks(level, path, settings_path, block_lef, compare, skip)
         caught = [name for name, ok in results.items() if not ok and good.get(name)]
+        if compare:
+            expected = FOOTPRINT_FAULTS[fault]
+            if expected in caught:
+                print("check_floorplan: fault %s caught by %s%s" % (fault, expected, (" (and %s)" % ", ".join(
+                    n for n in caught if n != expected)) if len(caught) > 1 else ""), flush=True)
+            else:
+                print("check_floorplan: fault %s NOT caught by %s%s" % (fault, expected, (" (only by %s)" % ", ".join(
+                    caught)) if caught else ""), flush=True)
+                missed.append(fault)
+            continue
         if caught:
             print("check_floorplan: fault %s caught by %s" % (fault, ", ".join(caught)), flush=True)
         else:
             print("check_floorplan: fault %s NOT caught" % fault, flush=True)
             missed.append(fault)
     print("check_floorplan: negative test %s, %d faults, %d missed%s" % (
-        "FAIL" if missed else "PASS", len(FAULTS[level]), len(missed), (" (%s)" % ", ".join(missed)) if missed else ""))
+        "FAIL" if missed else "PASS", len(faults), len(missed), (" (%s)" % ", ".join(missed)) if missed else ""))
     return 1 if missed else 0
 
 
@@ -1109,11 +1476,18 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--block-lef")
     parser.add_argument("--negative", metavar="FOLDER", help="break copies of the design here and check each")
+    parser.add_argument("--compare", metavar="DEF", help="released layout of the same level and stage: adds the "
+                        "footprint checks (outline, signal pins, macros and blocks, routing layers), and with "
+                        "--negative breaks the footprint instead")
+    parser.add_argument("--skip", metavar="CHECK", action="append", default=[],
+                        help="report this check as SKIP and leave it out of the verdict (e.g. utilization:plane "
+                             "on a final DEF, whose fillers count as cells); a name that no check bears fails")
     args = parser.parse_args()
     settings_path = args.settings or os.path.join(ROOT, "flow", args.level, "settings.tcl")
     if args.negative:
-        return negative(args.level, args.def_file, settings_path, args.block_lef, args.negative)
-    verdict, _ = run_checks(args.level, args.def_file, settings_path, args.block_lef)
+        return negative(args.level, args.def_file, settings_path, args.block_lef, args.negative, args.compare,
+                        args.skip)
+    verdict, _ = run_checks(args.level, args.def_file, settings_path, args.block_lef, args.compare, args.skip)
     return 0 if verdict == "PASS" else 1
 
 
