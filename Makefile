@@ -19,6 +19,8 @@ include scripts/scan.mk
 include scripts/ir.mk
 include scripts/slvt.mk
 include scripts/clock.mk
+include flow/grade.mk
+include scripts/footprint.mk
 
 .PHONY: help ci check-lock check-function check-early check-slvt check-eco-weights signoff signoff-plane signoff-top own-checks \
     eco-checks signoff-eco
@@ -29,8 +31,10 @@ help:
 	@echo "make model           protocol model checks (outside CI)"
 	@echo "make place-plane     plane from synthesis through detailed placement"
 	@echo "make place-top       top level through detailed placement"
-	@echo "make signoff         every level to GDS, the sign-off command and the own checks, then the ECO build (outside CI)"
-	@echo "make handoff         hand-off views of the frozen build (make handoff-eco for the ECO build)"
+	@echo "make signoff         every level to GDS, the sign-off command and the own checks, then the ECO build and the"
+	@echo "                     1.2 GHz grade (outside CI)"
+	@echo "make handoff         hand-off views of the frozen build (make handoff-eco for the ECO build, make handoff-grade"
+	@echo "                     for the 1.2 GHz grade)"
 	@echo "make clock-report    hold cells, clock groups, power and the paths around the files and the delay line"
 
 # Lock, design, bench and mutation checks of the sign-off command
@@ -53,7 +57,8 @@ check-slvt: synth-plane synth-top
 check-eco-weights:
 	$(MAKE) -f eco/cases.mk eco-weights
 
-ci: check-lock check-function check-convergence ci-flow-plane equiv-plane check-early check-slvt check-eco-weights
+ci: check-lock check-function check-convergence ci-flow-plane equiv-plane check-early check-slvt check-eco-weights \
+    check-early-grade
 	@echo "ci: PASS"
 
 # Sign-off of every level from a clean build, then the project's own checks
@@ -73,9 +78,10 @@ eco-checks: equiv-eco-plane scan-shift-eco flat-timing-eco eco-reset-runs clock-
 
 signoff-eco: signoff-eco-top eco-checks
 
+# The 1.2 GHz grade follows the ECO build, whose patched sources it builds again at 833.3 ps.
 # The line-rate convergence stream comes last: two links cannot drain one cell a cycle, so its gap stays
 # (design review T1, listed in signoff/pending)
-signoff: signoff-top own-checks signoff-eco
+signoff: signoff-top own-checks signoff-eco signoff-grade
 	$(MAKE) check-convergence-line-rate
 
 # Small picture of the routed top for the README

@@ -1,8 +1,9 @@
 # Drop of the top under the planes' own spread of load
 
 PLANE_SIGNOFF ?= build/signoff/kanoite_plane
+IR_CONFIG ?= signoff/kanoite_spr.toml
 IR_SPREAD = $(PYTHON) scripts/ir_spread.py --def $(TOP_BUILD)/final/kanoite_spr.def \
-    --plane-lef $(TOP_PLANE_VIEWS)/kanoite_plane.lef --plane-ir $(PLANE_SIGNOFF)/ir
+    --plane-lef $(TOP_PLANE_VIEWS)/kanoite_plane.lef --plane-ir $(PLANE_SIGNOFF)/ir --config $(IR_CONFIG)
 IR_NEGATIVE_PLANE ?= u_plane0
 IR_NEGATIVE_LOG = $(TOP_BUILD)/check/ir_spread_negative.log
 

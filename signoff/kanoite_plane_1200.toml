@@ -1,0 +1,70 @@
+# Kanoite-SPR plane partition sign-off, 1.2 GHz speed grade of the link-weight design
+# A full implementation of the ECO build's patched sources, with no frozen start
+include = "signoff/kanoite_plane_1200.limits.toml"
+design = "designs/kanoite_plane_1200.json"
+
+[files]
+synth = "build/grade_1200/kanoite_plane/synth/kanoite_plane.v"
+def = "build/grade_1200/kanoite_plane/final/kanoite_plane.def"
+gds = "build/grade_1200/kanoite_plane/final/kanoite_plane.gds"
+
+# One constraint file serves both modes; SIGNOFF_MODE selects the clock and case analysis, KANOITE_PERIOD the grade
+[[mode]]
+name = "func"
+sdc = ["constraints/kanoite_plane.sdc"]
+vars = { KANOITE_PERIOD = "833.3" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kanoite_plane.sdc"]
+vars = { KANOITE_PERIOD = "833.3" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/tree/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by place after synthesis"
+
+# Spine interface: the spine registers both ends and keeps 55% of the cycle, 458.3 ps at 833.3 ps. The inputs from spine registers
+# arrive 8 ps after the mean at the least (Budgets, Spine-plane ports); the test inputs, the credits and the
+# outputs keep 0.
+[[timing.port]]
+name = ["rst_n", "lkp_valid", "lkp_dest*", "gnt_valid", "gnt_hit", "gnt_link*", "gnt_halve", "cel_data*",
+        "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+input_ns = [0.008, 0.4583]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n", "lkp_valid", "lkp_dest*", "gnt_valid", "gnt_hit", "gnt_link*", "gnt_halve", "cel_data*",
+        "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.008, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4583]
+output_ns = [0.0, 0.4583]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# The spine's sequence table, simulated only: the top's bench tests the plane where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/tree/models/fakeregfile_64x64.sv"]
