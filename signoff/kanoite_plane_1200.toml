@@ -29,14 +29,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by place after synthesis"
 
-# Spine interface: the spine registers both ends and keeps 55% of the cycle, 458.3 ps at 833.3 ps. The inputs from spine registers
-# arrive 8 ps after the mean at the least (Budgets, Spine-plane ports); the test inputs, the credits and the
-# outputs keep 0.
+# Spine interface: the spine registers both ends and keeps 55% of the cycle, 458.3 ps at 833.3 ps. The inputs
+# from spine registers arrive 4 ps after the mean at the least, as derived on the grade's routed top (Budgets,
+# Spine-plane ports); the test inputs, the credits and the outputs keep 0.
 [[timing.port]]
 name = ["rst_n", "lkp_valid", "lkp_dest*", "gnt_valid", "gnt_hit", "gnt_link*", "gnt_halve", "cel_data*",
         "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.008, 0.4583]
+input_ns = [0.004, 0.4583]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -44,7 +44,7 @@ load_ff = 5.0
 name = ["rst_n", "lkp_valid", "lkp_dest*", "gnt_valid", "gnt_hit", "gnt_link*", "gnt_halve", "cel_data*",
         "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["shift"]
-input_ns = [0.008, 2.0]
+input_ns = [0.004, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
