@@ -35,6 +35,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_GRADE=$(GRADE) KANOITE_PERIOD=$(G
     HANDOFF=$(GRADE_HANDOFF) HANDOFF_RECORDS="$(GRADE_RECORDS)"
 
 .PHONY: grade-synth grade-place-plane grade-plane grade-place-top grade-top grade-views grade-flat grade-checks \
+    grade-checks-layout \
     signoff-grade-plane signoff-grade-top signoff-grade handoff-grade check-early-grade
 
 # Synthesis of both levels from the patched tree
@@ -82,11 +83,14 @@ handoff-grade: grade-views
 # the bench clock at the grade's period.
 GRADE_BENCH_PERIOD := 0.8333
 
-grade-checks: grade-flat
-	$(GRADE_MAKE) scan-shift check-slvt-routed check-slvt-routed-negative check-ir-spread check-ir-spread-negative \
-	    equiv-plane clock-report check-clock-negative
-	$(MAKE) check-footprint-plane check-footprint-top check-footprint-negative
+grade-checks: grade-checks-layout
+	$(GRADE_MAKE) check-ir-spread check-ir-spread-negative clock-report
 	$(MAKE) eco-reset-runs check-eco-weights BENCH_PERIOD=$(GRADE_BENCH_PERIOD)
+
+# The checks that read the layouts alone, which can run beside the sign-off runs
+grade-checks-layout: grade-flat
+	$(GRADE_MAKE) scan-shift check-slvt-routed check-slvt-routed-negative equiv-plane check-clock-negative
+	$(MAKE) check-footprint-plane check-footprint-top check-footprint-negative
 
 # Early sign-off check of both grade levels for CI: the plane placed, with its taps, and the top's synthesized
 # netlist against the placed plane's views
@@ -96,3 +100,12 @@ check-early-grade: eco-tree
 	    --early $(GRADE_PLANE)/detailplace/kanoite_plane.def --out build/signoff/early_kanoite_plane_$(GRADE)
 	$(SIGNOFF) run signoff/kanoite_spr_$(GRADE).toml -j $(SIGNOFF_THREADS) -D plane_views=$(GRADE_PLANE)/views \
 	    --early $(GRADE_TOP)/synth/kanoite_spr.v --out build/signoff/early_kanoite_spr_$(GRADE)
+
+# Pictures of the grade's routed plane and top, committed with the run records
+.PHONY: grade-pictures
+grade-pictures:
+	$(PICTURE_PYTHON) scripts/picture.py --def $(GRADE_PLANE)/final/kanoite_plane.def \
+	    --out runs/grade_1200_plane.png --width 640
+	$(PICTURE_PYTHON) scripts/picture.py --def $(GRADE_TOP)/final/kanoite_spr.def \
+	    --block-lef $(GRADE_PLANE_VIEWS)/kanoite_plane.lef --block-def $(GRADE_PLANE)/final/kanoite_plane.def \
+	    --out runs/grade_1200_top.png --width 640
