@@ -7,11 +7,14 @@ source [file join $::flow_dir kanoite_spr settings.tcl]
 
 # Power grid
 # With each plane pin's load at its worst via, the released top read 1.96% of its 2.0% share, and the grade's
-# 7% more current would take it to 2.09%. The busiest pin's drop grows with the gap between two M7 crossings,
-# so the pairs over the plane columns stand 80 to the 249.13 um that 70 spanned, 3.114 um apart, from the same
-# origin: the outer pin ends keep their straps, within 0.01 um at the far end. The spine keeps its pairs at
-# 10.677 um, whose places the notch-floor pins avoid, so that those pins keep theirs.
-set strap_m7 {width 0.544 spacing 0.072 pitch 10.677 offset 4.272 plane_pitch 3.114}
+# 7% more current would take it to 2.09%. The busiest pin's drop grows with the gap between two M7 crossings, so
+# the pairs over the plane columns stand 78 to the 249.13 um that 70 spanned, 3.194 um apart, from the same
+# origin: the outer pin ends keep their straps, and the last pair of each column stands within 0.22 um of the
+# plane's spine edge. The grade's plane has M5 straps up to 2.4 um from its spine edge, where the released one
+# stopped 4.85 um short of it. At 3.114 um the last pair stood 2.6 um inside the spine edge, so the loads of the
+# last M5 strap lay beyond it and left their pin one way only (3.15% at the worst via). The spine keeps its
+# pairs at 10.677 um, whose places the notch-floor pins avoid, so that those pins keep theirs.
+set strap_m7 {width 0.544 spacing 0.072 pitch 10.677 offset 4.272 plane_pitch 3.194}
 
 # Rank stage clock
 # At 833.3 ps the rank unit's first stage, from the counts and the source select into the stage registers, missed
