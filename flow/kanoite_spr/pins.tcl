@@ -58,6 +58,42 @@ if {$lifted != [llength $notch_layers]} {
 }
 puts "flow: notch obstruction on [join $notch_layers /] starts $notch_pin_clearance um above the floor"
 
+# Keep the notch obstruction at the floor between the runs of notch-floor pins
+# Over the sequence macro and the straps no wire needs the step under the lifted obstruction, and sign-off
+# measures a wire there against the notch itself. Each pin keeps notch_guard_margin on either side, the pin's
+# half width and the spacing beside wide metal.
+if {[info exists notch_guard_margin]} {
+    set margin [expr {round($notch_guard_margin * $dbu)}]
+    set guards 0
+    foreach layer_name $notch_layers {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set windows {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne $layer_name || [$box yMax] != $floor_dbu} continue
+                    lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+                }
+            }
+        }
+        set from [expr {round($notch_left * $dbu)}]
+        foreach window [lsort -integer -index 0 $windows] {
+            lassign $window low high
+            if {$low > $from} {
+                odb::dbObstruction_create $block $layer $from $floor_dbu $low [expr {$floor_dbu + $lift}]
+                incr guards
+            }
+            set from [expr {max($from, $high)}]
+        }
+        set right [expr {round($notch_right * $dbu)}]
+        if {$from < $right} {
+            odb::dbObstruction_create $block $layer $from $floor_dbu $right [expr {$floor_dbu + $lift}]
+            incr guards
+        }
+    }
+    puts "flow: $guards stretches of the notch floor on [join $notch_layers /] keep the obstruction at the floor"
+}
+
 # Links in front of the plane pins that they join, on the same layer
 foreach bterm [$block getBTerms] {
     if {![regexp {^link_} [$bterm getName]]} continue

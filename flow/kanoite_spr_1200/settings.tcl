@@ -48,3 +48,9 @@ set noise_cures 0
 # registers, where the released top kept setup repair to missed paths. The grade repairs the routed top to
 # 10 ps of setup.
 set routed_setup_margin 10.0
+
+# Notch floor
+# In the grade's routed top a via of a delay-line net stood 0.071 um below the notch floor over the sequence
+# macro, where no pin stands, and sign-off's routing check measured it against the notch (0.072 um asked). The
+# notch obstruction on the pin layers stays at the floor outside 0.1 um of each pin.
+set notch_guard_margin 0.1
