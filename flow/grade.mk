@@ -30,12 +30,12 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_GRADE=$(GRADE) KANOITE_PERIOD=$(G
     PLACED_PLANE=$(GRADE_PLANE)/final/kanoite_plane.v EQUIV_DIR=$(GRADE_PLANE)/eqcheck \
     SCAN_BUILD=$(GRADE_BUILD)/scan SLVT_DIR=$(GRADE_BUILD)/slvt PLANE_SIGNOFF=$(GRADE_SIGNOFF_PLANE) \
     IR_CONFIG=signoff/kanoite_spr_$(GRADE).toml CLOCK_OUT=$(CLOCK_REPORT_DIR)/grade_$(GRADE) \
-    CLOCK_NEGATIVE_OUT=$(CLOCK_REPORT_DIR)/grade_$(GRADE)_negative \
+    CLOCK_NAME=grade_$(GRADE) CLOCK_NEGATIVE_OUT=$(CLOCK_REPORT_DIR)/grade_$(GRADE)_negative \
     CLOCK_PLANE_SIGNOFF=$(GRADE_SIGNOFF_PLANE) CLOCK_TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) \
     HANDOFF=$(GRADE_HANDOFF) HANDOFF_RECORDS="$(GRADE_RECORDS)"
 
 .PHONY: grade-synth grade-place-plane grade-plane grade-place-top grade-top grade-views grade-flat grade-checks \
-    grade-checks-layout \
+    grade-checks-layout grade-checks-signoff \
     signoff-grade-plane signoff-grade-top signoff-grade handoff-grade check-early-grade
 
 # Synthesis of both levels from the patched tree
@@ -83,9 +83,12 @@ handoff-grade: grade-views
 # the bench clock at the grade's period.
 GRADE_BENCH_PERIOD := 0.8333
 
-grade-checks: grade-checks-layout
+grade-checks: grade-checks-layout grade-checks-signoff
+
+# The checks that read the grade's sign-off runs, and the ECO build's reset runs and weight streams
+grade-checks-signoff:
 	$(GRADE_MAKE) check-ir-spread check-ir-spread-negative clock-report
-	$(MAKE) eco-reset-runs check-eco-weights BENCH_PERIOD=$(GRADE_BENCH_PERIOD)
+	$(MAKE) eco-reset-runs check-eco-weights BENCH_PERIOD=$(GRADE_BENCH_PERIOD) PERIOD_NS=$(GRADE_BENCH_PERIOD)
 
 # The checks that read the layouts alone, which can run beside the sign-off runs
 grade-checks-layout: grade-flat

@@ -16,6 +16,7 @@ CLOCK_PLANE_VIEWS ?= $(PLANE_ROUTE_VIEWS)
 CLOCK_PLANE_SIGNOFF ?= build/signoff/kanoite_plane
 CLOCK_TOP_SIGNOFF ?= build/signoff/kanoite_spr
 CLOCK_OUT ?= $(CLOCK_REPORT_DIR)/frozen
+CLOCK_NAME ?= frozen
 
 # ECO build
 CLOCK_ECO_PLANE_BUILD ?= $(ECO_PLANE)
@@ -87,7 +88,7 @@ endef
 .PHONY: clock-report clock-report-eco clock-report-negative
 
 clock-report:
-	$(call clock_report,CLOCK,frozen)
+	$(call clock_report,CLOCK,$(CLOCK_NAME))
 
 clock-report-eco:
 	$(call clock_report,CLOCK_ECO,eco)
