@@ -12,7 +12,9 @@ rank count, changed the architecture, so it was reviewed on its own by a
 reviewer who had no part in it, given the requirements, the interface and the
 specification (rows T1 to T7). The link weights of the later change were
 reviewed in the same way (rows W1 to W5), and so was the planned clock structure
-of release 1.2 (rows C1 to C4).
+of release 1.2 (rows C1 to C4). The plan of the 1.2 GHz speed grade and its draft
+limits were reviewed by one reviewer, who recomputed its budgets at 833.3 ps
+(rows G1 to G5).
 
 Each finding names the testbench run (``test=NAME``) or the flow check that
 covers it. The status column gives the result of the runs at the commit that the
@@ -344,3 +346,57 @@ README names.
      - Flat timing at FF of every plane copy, both modes (``make flat-timing``)
      - passes; flat hold at FF spine into each copy +64.4 to +67.4 ps in both
        modes (release 1.2)
+   * - G1
+     - Once the grade's levels are in the repository, a grade path listed after
+       three attempts leaves a level at SIGNOFF OPEN, so the design is not
+       signed off although the released levels pass.
+     - serious
+     - The grade joins ``make signoff`` and the release's clean run. A grade
+       miss would stand in ``signoff/pending`` with its figure, and the README
+       would say that the grade is not signed off and give the released levels'
+       verdicts apart.
+     - The clean ``make signoff`` of all six levels
+     - open: the clean run of all six levels has not run; both grade levels
+       gave SIGNOFF PASS on layouts built stage by stage (runs grade-8 and
+       grade-10) and no grade row is pending
+   * - G2
+     - The released plane is 53.7% placed. Upsizing for speed could take it past
+       the floorplan check's 55%, and a reported excess would quietly relax the
+       53% target.
+     - minor
+     - The released bar holds (53% placed, two points). Threshold-voltage swaps
+       come before upsizing, and an excess would be listed with its figure.
+     - The floorplan check on the grade's plane (``make check-footprint-plane``)
+     - passes; 53.5% placed (run grade-8)
+   * - G3
+     - The top's stronger grid is derived from the worst-via check (1.96% x
+       1200/1125 = 2.09%), while the sign-off command's own figure would pass at
+       about 1.62% without it.
+     - minor
+     - The grade's done condition names the worst-via check at 2.0% beside the
+       command's; the M7 pairs over the planes stand at 3.194 um
+       (specification, Power grid of the grade).
+     - ``make check-ir-spread`` on the grade's top (``make grade-checks``)
+     - passes; 1.90% on both rails with each pin's load at its worst via, and
+       the sign-off command's 1.62% (run grade-10)
+   * - G4
+     - The done condition could be met with no hand-off views of the grade.
+     - minor
+     - Both grade levels' GDS, LEF, Liberty, netlist, SPEF, constraints and port
+       budgets, with the grade's flat timing, are built by ``make handoff-grade``.
+     - The grade's hand-off from the clean clone
+     - open: ``make handoff-grade`` collected 28 files in the working folder
+       (run grade-10); the clean clone has not run
+   * - G5
+     - Grade settings added to shared stage scripts behind a switch would edit
+       the released design's scripts although its layouts came out equal.
+     - minor
+     - The grade's settings stand in ``flow/kanoite_plane_1200`` and
+       ``flow/kanoite_spr_1200``, which read the released settings first. Shared
+       scripts changed only where the grade needs it, each change inert without
+       the grade's settings.
+     - Checksums of the released levels' netlists and DEFs in the clean run
+     - open: in the working folder the released plane and top, rebuilt with the
+       grade's scripts (commit 6c5f186), gave netlists and DEFs equal to
+       release 1.2 by MD5; the clean run has not run
+

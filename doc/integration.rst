@@ -245,3 +245,50 @@ FF      Port registers (7,738)          142.6      22.5       12.3
 
 These figures come from the frozen build of commit c1f27f0 (run
 clean-frozen-1 in the table of runs).
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade (levels ``kanoite_plane_1200`` and ``kanoite_spr_1200``) is a
+new implementation of the block with the link weights, at 833.3 ps. It drops into
+the floorplan that you made for release 1.2: the outline, the notch, every signal
+pin, the planes' and the sequence macro's places, and the routing layers (up to
+M7, nothing above) are those of release 1.2, which ``make check-footprint``
+compares. Only its supply straps and its clock differ.
+
+=======================  ==============================  ==============================
+M7 straps                Release 1.2                     1.2 GHz grade
+=======================  ==============================  ==============================
+Over each plane column   27 pairs at 3.559 um            31 pairs at 3.194 um
+                         from x 4.0 and x 157.2          from x 4.0 and x 157.2
+Over the spine           5 pairs at 10.677 um            The same 5 pairs
+Width, spacing           0.544 um, 0.072 um              The same
+=======================  ==============================  ==============================
+
+All pairs count from the same origin in both builds. The outer pair of each
+column stands on the planes' outer pin ends, as in release 1.2, and in the grade
+the inner pair of each column stands within 0.22 um of the planes' spine edges.
+Cross the grade's straps over the planes as often as the released ones, or
+more.
+
+``clk`` runs at 1.2 GHz in functional mode and still at 200 MHz in scan shift.
+The port delays keep their values in ps, so the time left inside the block
+shrinks by 55.5 ps:
+
+===========================================  ===============  =============
+Ports                                        Port delay (ps)  In block (ps)
+===========================================  ===============  =============
+``in_valid``, ``in_data``, ``rsp_ready``     355              478.3
+``in_ready``, ``rsp_valid``, ``rsp_data``    400              433.3
+``link_valid``, ``link_sop``, ``link_data``  480              353.3
+``link_credit``                              445              388.3
+``scan_en``, ``scan_in``                     355              478.3
+``scan_out``                                 400              433.3
+===========================================  ===============  =============
+
+The path from ``rst_n`` to the synchronizer is bounded to one functional cycle
+of the grade (833.3 ps). The plane's own ports take 458.3 ps on the spine side,
+and the spine's paths into a plane have a least delay of 4 ps in the grade
+(8 ps in the released plane). ``make handoff-grade`` collects the grade's views
+of both levels into ``build/handoff_1200``, with its flat timing, in the same
+set of files as ``make handoff``.

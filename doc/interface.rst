@@ -35,7 +35,7 @@ Top-level ports (``kanoite_spr``)
 =======================  =====  ===  ===========================================
 Port                     Width  Dir  Function
 =======================  =====  ===  ===========================================
-``clk``                  1      in   Clock, 1.125 GHz in functional mode
+``clk``                  1      in   Clock, 1.125 GHz in functional mode (1.2 GHz grade: 1.2 GHz)
 ``rst_n``                1      in   Reset, asserted low, asynchronous
 ``in_valid``             1      in   Ingress cell valid
 ``in_data``              512    in   Ingress cell, beat b in bits 64b+63 to 64b

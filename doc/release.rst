@@ -1,6 +1,85 @@
 Kanoite-SPR release notes
 =========================
 
+Toward release 1.3
+------------------
+
+Release 1.3 will add a 1.2 GHz speed grade of the link-weight design,
+``kanoite_plane_1200`` and ``kanoite_spr_1200``: a new implementation, from
+synthesis to GDS, of the ECO build's patched sources at 833.3 ps, on the
+footprint of release 1.2 (Kanoite-SPR specification, Speed grade at 1.2 GHz). The
+released design and its ECO build stay as they are. Release 1.3 is not made yet:
+the clean run of all six levels from a fresh clone, ``make signoff`` and the
+hand-off of all three builds, has not run. Release 1.2 stays the latest release.
+
+What changed from 1.2:
+
+- Both levels' constraints take the functional period from ``KANOITE_PERIOD``
+  (888.8 ps unless the grade names 833.3 ps). The reset bound follows it, and
+  the plane's least input delay on spine-driven pins is 8 ps at 888.8 ps and
+  4 ps in the grade, derived again on the grade's routed top.
+- The flow reads a grade's settings files (``flow/kanoite_plane_1200``,
+  ``flow/kanoite_spr_1200``), which read the released settings first, and the
+  grade's make rules (``flow/grade.mk``) run the released rules again with the
+  grade's folders, sources and period.
+- The clock tree stage can clock the registers behind a named clock gate late on
+  purpose, checked like the register file offset. The grade clocks the rank
+  unit's stage registers 30 ps late (Rank stage clock offset).
+- The top's pins stage can keep the notch obstruction at the floor between the
+  runs of notch-floor pins, and a level's settings can turn off the layout
+  tool's crosstalk repairs. The grade does both.
+- ``scripts/check_floorplan.py --compare`` checks a layout's outline, signal
+  pins, macros and routing layers against the released one
+  (``make check-footprint``).
+- ``make ci`` runs the early sign-off check on both grade levels.
+
+The released levels' netlists and DEF files came out equal, by MD5, to those of
+release 1.2 when both levels were rebuilt in the working folder with these
+changes (commit 6c5f186). The clean run is to show the same.
+
+Sign-off of the grade, by layouts built stage by stage:
+
+======================  ============  ===========  ===========  ==================
+Level                   Verdict       Setup (SS)   Hold (FF)    Run
+======================  ============  ===========  ===========  ==================
+``kanoite_plane_1200``  SIGNOFF PASS  +23.8 ps     +12.9 ps     grade-8, 3f141ac
+``kanoite_spr_1200``    SIGNOFF PASS  +37.4 ps     +8.6 ps      grade-10, 6c5f186
+======================  ============  ===========  ===========  ==================
+
+Both runs wrote their figures to ``runs/signoff.csv``. The grade's own checks
+passed on these layouts: flat timing (setup +29.5 ps at SS, hold +8.9 ps at FF,
+the count forward +78.7 ps in every plane copy, the port registers within
+15.6 ps of the mean against 41.7 ps), the scan shift through all 20 chains, the
+routed SLVT shares, the footprint against release 1.2, the worst-via drop
+(1.90%), the equivalence of the plane with the patched RTL and the clock report.
+On the patched RTL the random-start runs and the weight streams passed with the
+bench clock at 833.3 ps, and the four-state run at its own 889 ps clock. The run record *Runs of the 1.2 GHz
+grade* gives them, and the grade's cost against the ECO build:
+
+===================================  ==============  ==============
+Figure                               ECO build       1.2 GHz grade
+===================================  ==============  ==============
+Workload power, die (estimate)       363.1 mW        385.9 mW
+Leakage, die (TT)                    5.490 mW        5.468 mW
+Clock power, die (estimate)          12.02 mW        13.03 mW
+Standard cells, die                  85,311          82,438
+Cell area, die                       14,220.7 um2    14,037.3 um2
+SLVT share, die                      12.38%          11.48%
+Hold cells, die                      2,251           4,354
+===================================  ==============  ==============
+
+New items:
+
+- Three mutants of the grade's plane survive, all in the decode of the link
+  weights. The testbench is locked in this work, so the tests that would catch
+  them are named in the run record and not added.
+- Read by the grade's method, the least clock-to-output of the spine's output
+  registers at FF is 34.3 ps on the routed top of release 1.2 too, below the
+  38.4 ps on which the released plane's 8 ps rests. The released plane is not
+  changed. Flat timing at FF holds the spine's paths into every copy.
+- The grade's plane has 589 hold cells a copy against 199, most of them on the
+  spine-driven inputs, whose least delay is now 4 ps.
+
 Release 1.2
 -----------
 

@@ -49,6 +49,7 @@ Mode       Period          ``scan_en``  Use
 ``shift``  5.0 ns          1            Scan shift at 200 MHz
 =========  ==============  ===========  ===================================
 
+The 1.2 GHz grade runs ``func`` at 833.3 ps (see Speed grade at 1.2 GHz).
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. Placement and routing
 read the constraints without a mode. They then see the functional clock with
 ``scan_en`` left free, so the shift paths get hold repair as well.
@@ -787,3 +788,154 @@ changed nets are routed again, and the views are written. The top is then
 rebuilt around the new plane views. Each level has its own ECO sign-off
 configuration with the same limits and a record of what the frozen database
 held.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The 1.2 GHz grade is a second implementation of the link-weight design, from
+synthesis to GDS, at a functional period of 833.3 ps. Its sources are those of
+the ECO build (the RTL with ``eco/rtl.patch`` applied), so its netlists carry the
+change that the ECO build carries as an ECO. Its levels are
+``kanoite_plane_1200`` and ``kanoite_spr_1200``, with the top modules
+``kanoite_plane`` and ``kanoite_spr``. The released design and its ECO build
+stay as they are. Each build's clock:
+
+======================  =========  ==================  ===========================
+Build                   ``func``   Levels              Sources
+======================  =========  ==================  ===========================
+Release (frozen)        888.8 ps   ``kanoite_plane``,  RTL
+                                   ``kanoite_spr``
+ECO build               888.8 ps   ``*_eco``           RTL and ``eco/rtl.patch``
+1.2 GHz grade           833.3 ps   ``*_1200``          RTL and ``eco/rtl.patch``
+======================  =========  ==================  ===========================
+
+``shift`` stays at 5.0 ns, and the uncertainty (27 ps setup, 8 ps hold) and the
+derates are those of the released design. Both levels' constraints take the
+functional period from ``KANOITE_PERIOD``, which the grade's sign-off
+configurations set as a mode variable and its flow in the environment. Without
+it the period is 888.8 ps, so the released builds read the same constraints as
+before.
+
+Budgets at 833.3 ps
+~~~~~~~~~~~~~~~~~~~
+
+The die's port budgets are delays outside the block, so they keep their values
+in ps. The time left inside shrinks by the 55.5 ps that the period loses:
+
+===========================================  ==========  ====================
+Port                                         Port delay  Left inside, after
+                                             (ps)        the 27 ps (ps)
+===========================================  ==========  ====================
+``in_valid``, ``in_data``, ``rsp_ready``     355         451.3
+``in_ready``, ``rsp_valid``, ``rsp_data``    400         406.3
+``link_credit``                              445         361.3
+``link_valid``, ``link_sop``, ``link_data``  480         326.3 (276.3 from
+                                                         the plane pin)
+===========================================  ==========  ====================
+
+The plane's budgets follow the period. The spine keeps 55% of the cycle at the
+spine-plane ports, 458.3 ps, and the plane 375.0 ps, or 348.0 ps after the setup
+uncertainty. The link pins of the plane get the die budget plus the same 50 ps of
+port buffer and wire as before. The reset input is bounded to one functional
+cycle, 833.3 ps.
+
+The plane's least input delay on the pins that spine registers drive is derived
+again on the grade's routed top, by the rule of Spine-plane ports:
+
+=====================================================  ========  ==========================================
+Term                                                   ps        Source
+=====================================================  ========  ==========================================
+Least clock-to-output of a spine output register, FF   34.3      Routed grade tops (``cel_data``, over
+                                                                 2,228 spine-to-plane paths), least of
+                                                                 34.3 to 34.7
+Skew allowed between the spine's and a plane's         -30.0     The top's plane balance check
+registers
+Least input delay at the plane pins                    4.0       Rounded down from 4.3
+=====================================================  ========  ==========================================
+
+The grade's plane is therefore laid out and signed off with 4 ps, against the
+released plane's 8 ps. The routed grade tops read 34.4 ps before the plane was
+laid out again with 4 ps, and 34.3 and 34.7 ps after (runs grade-7 to grade-9 of
+the grade's run record). Read by the same method, the routed
+top of release 1.2 gives 34.3 ps too, below the 38.4 ps of release 1.1 on which
+the released plane's 8 ps rests. The released plane is not changed by the grade.
+Flat timing at FF, which times the spine's paths into every copy with extracted
+wires, holds in both builds.
+
+Rank stage clock offset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The rank unit's first stage runs from the link counts and the source select to
+the stage registers, and it is the longest logic in the spine. At 833.3 ps it
+missed setup by 34.4 ps after the clock tree in the grade's first layout, while
+the paths out of the stage registers had about 24 ps to spare (the stage's ahead
+bit into the credit counters). The stage registers are the 278 registers behind the
+rank's stage clock gate, so the grade clocks them late on purpose. The clock tree
+stage taps the gate's clock pin from the tree net that brings their mean late
+arrival nearest to the registers' mean plus the offset, at SS:
+
+=====================================================  ========  ==========================================
+Term                                                   ps        Source
+=====================================================  ========  ==========================================
+Setup into the stage registers, gate at the mean       -34.4     First grade layout, after the tree, SS
+Setup out of the stage registers, gate at the mean     +24.1     Second layout: -34.9 ps with the registers
+                                                                 59.0 ps late (stage ahead bit to credits)
+Offset that leaves both sides the same                 29.3      Half the difference
+Planned offset                                         30.0      Flow settings of the grade's top
+Tolerance of the flow's offset check                   10.0      Flow settings of the grade's top
+=====================================================  ========  ==========================================
+
+Both sides then start 4 to 6 ps short after the tree, which the repair after the
+tree and on global routes closes. The flow checks the offset after the tree's
+repair and stops outside 30 +/- 10 ps. In the routed grade top (run grade-9) the
+gate's registers read 25.6 ps after the mean at the tree stage, and with
+extracted wires the first stage keeps 29.5 ps and the paths out of the stage
+registers 54.3 ps.
+Hold into the stage registers is repaired at FF like any other path, and flat
+timing covers both sides.
+
+Power grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register files' power scales with the clock, so the grade assumes 1.6 mW for
+each 128x64 file and 1.067 mW for the 64x64 (1.5 and 1.0 mW times 1200/1125).
+The drop keeps its shares, 1.0% in the plane and 2.0% at the top. About 7% more
+current would take the released grids to 1.063% and 2.09%, so both are made
+stronger on the same layers:
+
+- The plane's M5 straps stand 2.7 um apart in place of 5.4 um, from the same
+  origin. The released plane's worst node lay on an M1 rail under a file clock
+  buffer, halfway between two M5 straps. The M6 straps, which are the plane's
+  supply pins, stay where they are, so the signal pins keep their places between
+  them.
+- At the top, the M7 pairs over the plane columns stand 3.194 um apart in place
+  of 3.559 um, 78 pitches over the 249.13 um that 70 spanned, from the same
+  origin, 31 pairs over each column. With the busiest pin's current raised by
+  1200/1125 to 11.25 mA, the drop between two crossings stays within 14.0 mV
+  for a pitch up to 3.33 um, and 3.194 um gives 13.5 mV (1.93%). The denser M5
+  straps of the grade's plane reach to 2.4 um from its spine edge, where the
+  released plane's stopped 4.85 um short of it, so the last pair of each column
+  must stand at the spine edge: a load past the last crossing leaves its pin one
+  way only. Seventy-eight pitches put the last pair of the west column 0.22 um
+  inside the planes' spine edge and the first pair of the east column 0.11 um
+  inside theirs. At 3.114 um (80 pitches) they stood 2.6 um inside, and the
+  worst-via check read 3.15%.
+- The pairs over the spine stay at 10.677 um, so the notch-floor pins keep their
+  places.
+
+On the grade's routed top ``make check-ir-spread`` reads 1.90% on both rails
+with each pin's current at its worst via, and 0.16% with the load spread as in
+the plane's own run. The grade's plane reads 0.62% of its 1.0% share at
+sign-off (VSS, at a file clock buffer).
+
+Footprint
+~~~~~~~~~
+
+The grade drops into the chip floorplan of release 1.2. The top's outline and
+notch, every signal pin of both levels, every macro's place and orientation, the
+channels, and the routing layers (plane up to M6, top up to M7) are those of
+release 1.2. Only the supply straps differ, as above. The plane's utilization
+keeps the released bar, 53% placed within two points. Closure swaps threshold
+voltage, which keeps a cell's size, before it upsizes, and SLVT cells stay within
+32% at each level and on the die. ``make check-footprint`` compares the grade's
+placed and routed layouts with the released ones for these items.

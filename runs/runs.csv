@@ -45,3 +45,16 @@ clean-5 plane,kanoite_plane,signoff,82.7,0.0,2.50,0,0,4692,baefb71
 clean-5 top,kanoite_spr,signoff,32.7,0.0,8.36,0,0,42630,baefb71
 clean-5 eco plane,kanoite_plane,signoff,43.0,0.0,2.44,0,0,4708,baefb71
 clean-5 eco top,kanoite_spr,signoff,32.7,0.0,8.36,0,0,42630,baefb71
+grade-1 plane,kanoite_plane,cts,26.9,0.0,not kept,0,not run,4825,7150772-dirty
+grade-2 plane,kanoite_plane,signoff,24.9,0.0,12.39,0,0,not kept,7150772-dirty
+grade-8 plane,kanoite_plane,signoff,23.8,0.0,12.88,0,0,4847,3f141ac
+grade-1 top,kanoite_spr,globalroute,-36.1,-1823.5,not kept,4350,not run,42327,7150772-dirty
+grade-2 top,kanoite_spr,globalroute,-40.7,-344.5,not kept,588,not run,not kept,7150772-dirty
+grade-3 top,kanoite_spr,globalroute,-42.5,-130.1,not kept,not kept,not run,not kept,7150772-dirty
+grade-4 top,kanoite_spr,final,2.5,0.0,8.3,0,0,not kept,7150772-dirty
+grade-5 top,kanoite_spr,globalroute,-29.1,-113.5,not kept,not kept,not run,not kept,7150772-dirty
+grade-6 top,kanoite_spr,globalroute,-47.5,-200.4,not kept,not kept,not run,not kept,7150772-dirty
+grade-7 top,kanoite_spr,final,0.6,0.0,7.9,0,0,42338,7150772-dirty
+grade-8 top,kanoite_spr,final,24.7,0.0,7.3,0,0,42297,3f141ac
+grade-9 top,kanoite_spr,final,29.5,0.0,8.9,0,0,42338,af0731d
+grade-10 top,kanoite_spr,signoff,37.4,0.0,8.58,0,0,42338,6c5f186

@@ -13,6 +13,20 @@ kanoite_plane,setup_slack_ns,0.082718
 kanoite_plane,synth_cells,9307
 kanoite_plane,timed_endpoints,13390
 kanoite_plane,wire_length_um,135573
+kanoite_plane_1200,bench_cells_per_kcycle,1000
+kanoite_plane_1200,bench_cycles,4475
+kanoite_plane_1200,cell_area_um2,1959.44
+kanoite_plane_1200,core_area_um2,8886.83
+kanoite_plane_1200,die_area_um2,8942.4
+kanoite_plane_1200,excepted_endpoints,0
+kanoite_plane_1200,exceptions,2
+kanoite_plane_1200,hold_slack_ns,0.012876
+kanoite_plane_1200,period_ns,0.8333
+kanoite_plane_1200,power_mw,88.3251
+kanoite_plane_1200,setup_slack_ns,0.02376
+kanoite_plane_1200,synth_cells,9383
+kanoite_plane_1200,timed_endpoints,13486
+kanoite_plane_1200,wire_length_um,132723
 kanoite_plane_eco,bench_cells_per_kcycle,1000
 kanoite_plane_eco,bench_cycles,4475
 kanoite_plane_eco,cell_area_um2,1898.55
@@ -42,6 +56,21 @@ kanoite_spr,setup_slack_ns,0.032719
 kanoite_spr,synth_cells,24388
 kanoite_spr,timed_endpoints,48928
 kanoite_spr,wire_length_um,303056
+kanoite_spr_1200,bench_cells_per_kcycle,1000
+kanoite_spr_1200,bench_cycles,4475
+kanoite_spr_1200,cell_area_um2,6199.55
+kanoite_spr_1200,core_area_um2,49442.9
+kanoite_spr_1200,die_area_um2,49612.8
+kanoite_spr_1200,excepted_endpoints,8
+kanoite_spr_1200,exceptions,4
+kanoite_spr_1200,hold_slack_ns,0.008584
+kanoite_spr_1200,max_delays_ns,0.8333
+kanoite_spr_1200,period_ns,0.8333
+kanoite_spr_1200,power_mw,385.883
+kanoite_spr_1200,setup_slack_ns,0.037373
+kanoite_spr_1200,synth_cells,24631
+kanoite_spr_1200,timed_endpoints,48928
+kanoite_spr_1200,wire_length_um,302707
 kanoite_spr_eco,bench_cells_per_kcycle,1000
 kanoite_spr_eco,bench_cycles,4475
 kanoite_spr_eco,cell_area_um2,6626.46
