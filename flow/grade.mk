@@ -27,7 +27,7 @@ GRADE_RECORDS ?= $(wildcard runs/grade_*.rst)
 # The released flow's make with the grade's variables; the patched tree must stand first
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_GRADE=$(GRADE) KANOITE_PERIOD=$(GRADE_PERIOD) RTL_DIR=$(ECO_TREE)/rtl \
     PLANE_BUILD=$(GRADE_PLANE) TOP_BUILD=$(GRADE_TOP) PLANE_SYNTH=$(GRADE_PLANE)/synth TOP_SYNTH=$(GRADE_TOP)/synth \
-    PLACED_PLANE=$(GRADE_PLANE)/final/kanoite_plane.v EQUIV_DIR=$(GRADE_PLANE)/eqcheck \
+    PLACED_PLANE=$(GRADE_PLANE)/final/kanoite_plane.v EQUIV_DIR=$(GRADE_PLANE)/equivalence \
     SCAN_BUILD=$(GRADE_BUILD)/scan SLVT_DIR=$(GRADE_BUILD)/slvt PLANE_SIGNOFF=$(GRADE_SIGNOFF_PLANE) \
     IR_CONFIG=signoff/kanoite_spr_$(GRADE).toml CLOCK_OUT=$(CLOCK_REPORT_DIR)/grade_$(GRADE) \
     CLOCK_NAME=grade_$(GRADE) CLOCK_NEGATIVE_OUT=$(CLOCK_REPORT_DIR)/grade_$(GRADE)_negative \
