@@ -35,7 +35,7 @@ its routed SLVT share 4.4%.
 
 The plane's drop fell from 0.997% of its 1.0% share in release 1.2 to 0.62%
 (VSS, at ``file_clock_4``) with the M5 straps at half the pitch, at 88.3 mW
-against 83.3 mW in release 1.2.
+against 82.9 mW in release 1.2.
 
 Run grade-8 followed the new derivation of the least input delay on the
 spine-driven pins (Kanoite-SPR specification, Speed grade at 1.2 GHz): 4 ps in
@@ -98,8 +98,9 @@ estimate. The repair after the tree chased this miss and resized 8,000 to
 ended worse than it began and was taken back. SLVT
 buffers of the largest size took 10 ps off. One buffer beside each plane pin
 (grade-6) made it worse: the legalizer moved the east buffer 26 um off its pin,
-and the shared input net grew longer. In the routed top of grade-8 the four
-plane pins keep +24.9 to +30.3 ps with extracted wires.
+and the shared input net grew longer. In the routed tops of grade-8 and grade-9
+the four plane pins keep +24.9 to +30.3 ps and +45.8 to +53.4 ps with extracted
+wires, in the layout's view.
 
 Global routing overflowed west of the sequence macro in runs grade-1, 2, 3, 5
 and 6, in the area from (100.3, 115.1) to (117.4, 192.0) um, where about 1,500
@@ -148,12 +149,13 @@ line's clock subtree, which would load the line's stages. The taps are now
 chosen outside that subtree. Grade-5 and grade-6 overflowed again, as the
 number of crosstalk buffers changed from run to run.
 
-The 10 ps routed setup margin of the grade's top repaired the ingress paths
-into the configuration registers, which grade-4 left at +2.5 ps. In grade-9 and
-grade-10 the
-worst setup path at SS is in the first rank stage (+29.5 ps with extracted
-wires). The paths out of the stage registers keep +54.3 ps, the ingress paths
-+43.8 ps and ``scan_en`` into the plane pins +45.8 ps.
+From grade-5 on, the grade's top is repaired on the routed database to 10 ps of
+setup. In grade-7 the ingress paths into the configuration registers, which
+grade-4 left at +2.5 ps, still came out at +0.6 ps, as the repair did not reach
+them. In grade-8 they kept +63 ps, with the layout changed by the plane's new
+views, and in grade-9 and grade-10 +43.8 ps. There the worst setup path at SS
+is in the first rank stage (+29.5 ps with extracted wires), and the paths out of
+the stage registers keep +54.3 ps.
 
 Flat timing of grade-10
 -----------------------
