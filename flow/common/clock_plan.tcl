@@ -1,18 +1,23 @@
 # Register file clock offset
 
-# Mean early arrival at the registers' clock pins, macros and plane pins left out
-proc register_mean_arrival {} {
+# Mean arrival at the given pins, early by default
+proc mean_arrival {pins {arrival arrival_min_rise}} {
     set sum 0.0
-    set count 0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin $arrival]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Mean arrival at the registers' clock pins, macros and plane pins left out
+proc register_mean_arrival {{arrival arrival_min_rise}} {
+    set pins {}
     foreach pin [all_registers -clock_pins] {
         set reference [get_property [get_property $pin instance] ref_name]
         if {$reference in $::macro_names} continue
         if {[info exists ::plane_master] && $reference eq $::plane_master} continue
-        set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
-        incr count
+        lappend pins $pin
     }
-    if {!$count} { error "no register clock pins to take a mean of" }
-    return [expr {$sum / $count}]
+    if {![llength $pins]} { error "no register clock pins to take a mean of" }
+    return [mean_arrival $pins $arrival]
 }
 
 proc register_file_instances {} {
@@ -453,25 +458,6 @@ proc gated_clock_pins {gate} {
     return $pins
 }
 
-# Mean late arrival at the given pins, and at every register's clock pin with macros and planes left out
-proc late_mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    return [expr {$sum / [llength $pins]}]
-}
-
-proc register_late_mean {} {
-    set pins {}
-    foreach pin [all_registers -clock_pins] {
-        set reference [get_property [get_property $pin instance] ref_name]
-        if {$reference in $::macro_names} continue
-        if {[info exists ::plane_master] && $reference eq $::plane_master} continue
-        lappend pins $pin
-    }
-    if {![llength $pins]} { error "no register clock pins to take a mean of" }
-    return [late_mean_arrival $pins]
-}
-
 proc planned_gate {name} {
     set gate [[ord::get_db_block] findInst $name]
     if {$gate eq "NULL"} { error "no clock gate $name" }
@@ -480,7 +466,8 @@ proc planned_gate {name} {
 
 # Late offset of the registers behind a gate from the registers' mean
 proc gate_offset {gate} {
-    return [expr {[late_mean_arrival [gated_clock_pins $gate]] - [register_late_mean]}]
+    set registers [mean_arrival [gated_clock_pins $gate] arrival_max_rise]
+    return [expr {$registers - [register_mean_arrival arrival_max_rise]}]
 }
 
 # Tap a gate's clock pin from the tree net that brings its registers nearest their planned offset
@@ -537,12 +524,12 @@ proc gates_off_plan {} {
 
 # Late offset of each planned gate's registers at SS, within the tolerance of the plan
 proc check_gate_offsets {label} {
-    set mean [register_late_mean]
+    set mean [register_mean_arrival arrival_max_rise]
     set faults 0
     set widest 0.0
     dict for {name offset} $::gate_offsets {
         set pins [gated_clock_pins [planned_gate $name]]
-        set built [expr {[late_mean_arrival $pins] - $mean}]
+        set built [expr {[mean_arrival $pins arrival_max_rise] - $mean}]
         set widest [expr {max($widest, abs($built - $offset))}]
         puts [format "flow: %s %s clocks %d registers %.1f ps after the registers' mean of %.1f ps at SS (plan %.1f)" \
             $label $name [llength $pins] $built $mean $offset]

@@ -13,10 +13,10 @@ if {$file_clock_plan} { hold_file_clock_cells LOCKED $file_buffers }
 estimate_parasitics -placement
 
 # Repair slew and load, then setup at SS and hold at FF, to the level's margins
-# Files that slew repair moved off the planned offset are tapped again before timing repair.
+# Files and planned gates that slew repair moved off their offsets are tapped again before timing repair.
 # Timing repair moves the registers' mean too, so the files are checked against it once more after hold
 # repair, and hold is repaired again behind any file that is tapped anew.
-proc retap_moved_files {} {
+proc retap_moved_branches {} {
     set count 0
     if {[info exists ::gate_offsets]} {
         foreach name [gates_off_plan] {
@@ -32,13 +32,13 @@ proc retap_moved_files {} {
     return [expr {$count + [llength $moved]}]
 }
 repair_design
-retap_moved_files
+retap_moved_branches
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
-if {[retap_moved_files]} { repair_hold $hold_margin }
+if {[retap_moved_branches]} { repair_hold $hold_margin }
 detailed_placement
 estimate_parasitics -placement
-if {[retap_moved_files]} {
+if {[retap_moved_branches]} {
     repair_hold $hold_margin
     detailed_placement
 }
