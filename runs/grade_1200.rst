@@ -288,3 +288,8 @@ views-routed-plane`` rebuilt the released plane and top in the working folder.
 Their netlists and DEF files came out equal by MD5 to those of release 1.2
 (run clean-5). The ECO build was not rebuilt there. The clean run of all six
 levels from a fresh clone, which the release needs, has not run.
+
+Commit cf22e44 computes the planned gates' late means with the register mean
+that the file offset already used. Both grade levels and both released levels
+ran their tree stages again with it, and every netlist and DEF file stayed the
+same by MD5, so the figures of this record stand for that commit too.
