@@ -241,6 +241,24 @@ read of a weight register with non-zero write data, with the weights read back.
 The testbench is locked in this work, so they are not added, and the three stay
 listed.
 
+Correction, from run clean-6 (record *Clean sign-off run*): the three survived
+because this run read the wrong cases, not because the testbench misses them.
+It was started by hand (``signoff run ... --record``), not through
+``make signoff-grade-plane``, after the ECO build's patched tree had been made
+again. A new tree holds the released design's cases until
+``make eco-cases`` generates the patched model's cases in it, and the sign-off
+make targets do that before each run. The bench runs test=config, test=halve,
+test=rank and test=reset therefore read the released cases, which write no
+weight. Clean-6 ran the same configuration through ``make signoff`` with the
+cases generated, drew the same mutants by number and change, and caught all of
+them: 30 of 30 and 20 of 20, mutants 0 and 11 by test=reset and mutant 110 by
+test=config, with lines 99.3% and branches 99.1% covered. The figures above
+stay as that run gave them; the README and the release notes take clean-6's.
+The grade's top run above was also started by hand, and which cases its tree
+held then was not recorded; in clean-6 the top caught 30 of 30 and 20 of 20 as here, with lines 99.7% and
+branches 99.6% covered (99.4% and 99.2% above), and setup, hold, drop and power
+as above.
+
 Cost against the ECO build
 --------------------------
 
