@@ -356,9 +356,8 @@ README names.
        would say that the grade is not signed off and give the released levels'
        verdicts apart.
      - The clean ``make signoff`` of all six levels
-     - open: the clean run of all six levels has not run; both grade levels
-       gave SIGNOFF PASS on layouts built stage by stage (runs grade-8 and
-       grade-10) and no grade row is pending
+     - passes; SIGNOFF PASS on all six levels in run clean-6 (commit
+       4dec6be), and no grade row is pending
    * - G2
      - The released plane is 53.7% placed. Upsizing for speed could take it past
        the floorplan check's 55%, and a reported excess would quietly relax the
@@ -385,8 +384,8 @@ README names.
      - Both grade levels' GDS, LEF, Liberty, netlist, SPEF, constraints and port
        budgets, with the grade's flat timing, are built by ``make handoff-grade``.
      - The grade's hand-off from the clean clone
-     - open: ``make handoff-grade`` collected 28 files in the working folder
-       (run grade-10); the clean clone has not run
+     - passes; ``make handoff-grade`` collected 28 files in the clean clone
+       (run clean-6)
    * - G5
      - Grade settings added to shared stage scripts behind a switch would edit
        the released design's scripts although its layouts came out equal.
@@ -396,7 +395,6 @@ README names.
        scripts changed only where the grade needs it, each change inert without
        the grade's settings.
      - Checksums of the released levels' netlists and DEFs in the clean run
-     - open: in the working folder the released plane and top, rebuilt with the
-       grade's scripts (commit 6c5f186), gave netlists and DEFs equal to
-       release 1.2 by MD5; the clean run has not run
+     - passes; the netlists and DEF files of the four released levels in run
+       clean-6 equal those of release 1.2 by MD5
 

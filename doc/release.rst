@@ -1,16 +1,27 @@
 Kanoite-SPR release notes
 =========================
 
-Toward release 1.3
-------------------
+Release 1.3
+-----------
 
-Release 1.3 will add a 1.2 GHz speed grade of the link-weight design,
+Release 1.3 adds a 1.2 GHz speed grade of the link-weight design,
 ``kanoite_plane_1200`` and ``kanoite_spr_1200``: a new implementation, from
 synthesis to GDS, of the ECO build's patched sources at 833.3 ps, on the
 footprint of release 1.2 (Kanoite-SPR specification, Speed grade at 1.2 GHz). The
-released design and its ECO build stay as they are. Release 1.3 is not made yet:
-the clean run of all six levels from a fresh clone, ``make signoff`` and the
-hand-off of all three builds, has not run. Release 1.2 stays the latest release.
+released design and its ECO build stay as they are. Its design is that of commit
+4dec6be, whose ``make signoff`` run from a fresh clone, with an empty build
+folder (run clean-6), rebuilt all six levels and ended in SIGNOFF PASS on all
+six; ``make handoff handoff-eco handoff-grade`` then collected the hand-off
+views of the three builds. The released four levels' netlists and DEF files
+are those of release 1.2, byte for byte. The grade's are those of commit
+6c5f186 (the plane's first built at 3f141ac), where they were built stage by
+stage. Later commits change only documents and run records.
+
+Release 1.2 stays buildable from its commit, baefb71: clone the repository,
+check out baefb71, make ``build/`` an empty folder or a link to one, and run
+``make signoff`` and ``make handoff handoff-eco``. Since release 1.3 rebuilds
+the released levels with the same netlists and DEF files, its own
+``make signoff`` and ``make handoff handoff-eco`` give release 1.2's design too.
 
 What changed from 1.2:
 
@@ -34,10 +45,11 @@ What changed from 1.2:
 - ``make ci`` runs the early sign-off check on both grade levels.
 
 The released levels' netlists and DEF files came out equal, by MD5, to those of
-release 1.2 when both levels were rebuilt in the working folder with these
-changes (commit 6c5f186). The clean run is to show the same.
+release 1.2, first when both levels were rebuilt in the working folder with these
+changes (commit 6c5f186) and then in run clean-6.
 
-Sign-off of the grade, by layouts built stage by stage:
+Sign-off of the grade: the stage-by-stage runs that wrote its records, whose
+figures the record check of clean-6 found again:
 
 ======================  ============  ===========  ===========  ==================
 Level                   Verdict       Setup (SS)   Hold (FF)    Run
@@ -46,8 +58,11 @@ Level                   Verdict       Setup (SS)   Hold (FF)    Run
 ``kanoite_spr_1200``    SIGNOFF PASS  +37.4 ps     +8.6 ps      grade-10, 6c5f186
 ======================  ============  ===========  ===========  ==================
 
-Both runs wrote their figures to ``runs/signoff.csv``. The grade's own checks
-passed on these layouts: flat timing (setup +29.5 ps at SS, hold +8.9 ps at FF,
+Both runs wrote their figures to ``runs/signoff.csv``. In clean-6 both levels
+gave SIGNOFF PASS again (29 and 30 passed, with the record check), the
+mutation checks caught 30 of 30 and 20 of 20 at both, and coverage was lines
+99.3% and 99.1% branches in the plane, 99.7% and 99.6% in the top. The grade's
+own checks passed on these layouts, in clean-6 with the same figures: flat timing (setup +29.5 ps at SS, hold +8.9 ps at FF,
 the count forward +78.7 ps in every plane copy, the port registers within
 15.6 ps of the mean against 41.7 ps), the scan shift through all 20 chains, the
 routed SLVT shares, the footprint against release 1.2, the worst-via drop
@@ -70,9 +85,11 @@ Hold cells, die                      2,251           4,354
 
 New items:
 
-- Three mutants of the grade's plane survive, all in the decode of the link
-  weights. The testbench is locked in this work, so the tests that would catch
-  them are named in the run record and not added.
+- The grade's plane run grade-8 let three mutants of the link-weight decode
+  survive. It was started by hand on an ECO tree that had been made again and
+  still held the released cases, which write no weight. Run clean-6 generated
+  the cases first, as the make targets do, drew the same mutants and caught
+  all 30 and 20 (run record *Runs of the 1.2 GHz grade*).
 - Read by the grade's method, the least clock-to-output of the spine's output
   registers at FF is 34.3 ps on the routed top of release 1.2 too, below the
   38.4 ps on which the released plane's 8 ps rests. The released plane is not

@@ -206,3 +206,66 @@ ran last and failed, as listed in the pending items (design review T1).
 ``build/handoff`` and ``build/handoff_eco``. ``make readme-picture`` in the
 clone drew the README's picture again, equal byte for byte to the committed
 one.
+
+clean-6: release 1.3 from a clean checkout
+------------------------------------------
+
+Commit 4dec6be, ``make signoff`` from a fresh clone with an empty ``build/``
+folder, at the default thread counts (``SIGNOFF_THREADS=4``,
+``FLOW_THREADS=8``), with the clone beside the locked limits, then
+``make handoff handoff-eco handoff-grade`` in the same clone. No other build
+or run shared the machine: in the working tree only documents were edited, and
+the clone's finished outputs were read and compared. ``make signoff`` took 19,867 s (331 minutes): the
+released and ECO builds with their sign-off runs and checks about 206 minutes,
+the grade's two levels, sign-off runs and checks the rest. The hand-off took
+184 s.
+
+::
+
+   SIGNOFF PASS kanoite_plane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kanoite_spr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kanoite_plane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kanoite_spr_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS kanoite_plane_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kanoite_spr_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make[1]: *** [tb/bench.mk:122: check-convergence-line-rate] Error 1
+
+Released levels (design review G5): the netlists and DEF files of the four
+released levels are those of run clean-5, release 1.2, byte for byte by their
+MD5 sums. The GDS files have the same records but for the dates of the library
+and structure headers (173, 257, 170 and 257 such records for the plane, the
+top, the ECO plane and the ECO top), as read by a record-by-record comparison
+with clean-5's files.
+
+The grade: the netlists and DEF files of both grade levels are those that the
+flow built stage by stage in the working tree (run grade-10, commit 6c5f186),
+byte for byte by their MD5 sums.
+
+The record check passed at all six levels against the whole runs plane-1.2,
+top-1.2, eco-plane-1.2, eco-top-1.2, grade-8 and grade-10, so their figures
+stand for this run: setup +82.7, +32.7, +43.0, +32.7, +23.8 and +37.4 ps at
+SS; hold +2.5, +8.4, +2.4, +8.4, +12.9 and +8.6 ps at FF. The mutation checks caught 30 of 30 and 20 of 20 drawn mutants at
+all six levels. The grade's plane caught the three mutants that survived its
+run grade-8, which had read the released cases (run record *Runs of the 1.2 GHz
+grade*); coverage was lines 99.3% and branches 99.1% in the grade's plane and
+99.7% and 99.6% in its top.
+
+The project's own checks passed: for the released and ECO builds, the same checks
+as in clean-5 with the same figures (flat timing, 76 sections each, setup +23.9
+and +25.8 ps at SS, hold +6.6 and +6.8 ps at FF; die SLVT 12.42% and 12.38%;
+spread-load drop 1.96%); for the grade, flat timing (76 sections; setup
++29.5 ps at SS, hold +8.9 ps at FF, the count forward +78.7 ps in every plane
+copy, the port registers within 15.6 ps of the mean at SS against 41.7 ps) with
+its negative test, the scan shift through all 20 chains with its negative test,
+the routed SLVT shares (plane 4.43%, top's own 22.49%, die 11.48% of 82,438
+cells) with their negative test, the plane's equivalence with the patched RTL,
+the clock stage's negative tests, the footprint of both levels against release
+1.2 with its negative test (a moved macro and a moved pin fail), the
+spread-load drop (1.90% on both rails) with its negative test, the clock report
+(equal to ``runs/clock/grade_1200.txt`` but for that file's header line), and
+the ECO build's reset runs and weight streams with the bench clock at 833.3 ps. The line-rate convergence stream ran
+last and failed, as listed in the pending items (design review T1).
+
+``make handoff``, ``make handoff-eco`` and ``make handoff-grade`` collected
+34, 34 and 28 files into ``build/handoff``, ``build/handoff_eco`` and
+``build/handoff_1200`` (design review G4).

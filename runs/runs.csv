@@ -58,3 +58,9 @@ grade-7 top,kanoite_spr,final,0.6,0.0,7.9,0,0,42338,7150772-dirty
 grade-8 top,kanoite_spr,final,24.7,0.0,7.3,0,0,42297,3f141ac
 grade-9 top,kanoite_spr,final,29.5,0.0,8.9,0,0,42338,af0731d
 grade-10 top,kanoite_spr,signoff,37.4,0.0,8.58,0,0,42338,6c5f186
+clean-6 plane,kanoite_plane,signoff,82.7,0.0,2.50,0,0,4692,4dec6be
+clean-6 top,kanoite_spr,signoff,32.7,0.0,8.36,0,0,42630,4dec6be
+clean-6 eco plane,kanoite_plane,signoff,43.0,0.0,2.44,0,0,4708,4dec6be
+clean-6 eco top,kanoite_spr,signoff,32.7,0.0,8.36,0,0,42630,4dec6be
+clean-6 grade plane,kanoite_plane,signoff,23.8,0.0,12.88,0,0,4847,4dec6be
+clean-6 grade top,kanoite_spr,signoff,37.4,0.0,8.58,0,0,42338,4dec6be
