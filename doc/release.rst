@@ -61,7 +61,7 @@ Level                   Verdict       Setup (SS)   Hold (FF)    Run
 Both runs wrote their figures to ``runs/signoff.csv``. In clean-6 both levels
 gave SIGNOFF PASS again (29 and 30 passed, with the record check), the
 mutation checks caught 30 of 30 and 20 of 20 at both, and coverage was lines
-99.3% and 99.1% branches in the plane, 99.7% and 99.6% in the top. The grade's
+99.3% and branches 99.1% in the plane, 99.7% and 99.6% in the top. The grade's
 own checks passed on these layouts, in clean-6 with the same figures: flat timing (setup +29.5 ps at SS, hold +8.9 ps at FF,
 the count forward +78.7 ps in every plane copy, the port registers within
 15.6 ps of the mean against 41.7 ps), the scan shift through all 20 chains, the
@@ -87,7 +87,7 @@ New items:
 
 - The grade's plane run grade-8 let three mutants of the link-weight decode
   survive. It was started by hand on an ECO tree that had been made again and
-  still held the released cases, which write no weight. Run clean-6 generated
+  still held the released cases, made for the design without link weights. Run clean-6 generated
   the cases first, as the make targets do, drew the same mutants and caught
   all 30 and 20 (run record *Runs of the 1.2 GHz grade*).
 - Read by the grade's method, the least clock-to-output of the spine's output
