@@ -248,8 +248,8 @@ It was started by hand (``signoff run ... --record``), not through
 again. A new tree holds the released design's cases until
 ``make eco-cases`` generates the patched model's cases in it, and the sign-off
 make targets do that before each run. The bench runs test=config, test=halve,
-test=rank and test=reset therefore read the released cases, which write no
-weight. Clean-6 ran the same configuration through ``make signoff`` with the
+test=rank and test=reset therefore read the released cases, made for the
+design without link weights. Clean-6 ran the same configuration through ``make signoff`` with the
 cases generated, drew the same mutants by number and change, and caught all of
 them: 30 of 30 and 20 of 20, mutants 0 and 11 by test=reset and mutant 110 by
 test=config, with lines 99.3% and branches 99.1% covered. The figures above
