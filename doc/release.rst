@@ -62,7 +62,8 @@ Both runs wrote their figures to ``runs/signoff.csv``. In clean-6 both levels
 gave SIGNOFF PASS again (29 and 30 passed, with the record check), the
 mutation checks caught 30 of 30 and 20 of 20 at both, and coverage was lines
 99.3% and branches 99.1% in the plane, 99.7% and 99.6% in the top. The grade's
-own checks passed on these layouts, in clean-6 with the same figures: flat timing (setup +29.5 ps at SS, hold +8.9 ps at FF,
+own checks passed on these layouts, in clean-6 with the same figures: flat
+timing (setup +29.5 ps at SS, hold +8.9 ps at FF,
 the count forward +78.7 ps in every plane copy, the port registers within
 15.6 ps of the mean against 41.7 ps), the scan shift through all 20 chains, the
 routed SLVT shares, the footprint against release 1.2, the worst-via drop
@@ -86,10 +87,11 @@ Hold cells, die                      2,251           4,354
 New items:
 
 - The grade's plane run grade-8 let three mutants of the link-weight decode
-  survive. It was started by hand on an ECO tree that had been made again and
-  still held the released cases, made for the design without link weights. Run clean-6 generated
-  the cases first, as the make targets do, drew the same mutants and caught
-  all 30 and 20 (run record *Runs of the 1.2 GHz grade*).
+  survive. It was started by hand on a newly made ECO tree, which holds the
+  cases of the design without link weights until the make targets generate the
+  patched ones; its tree was not kept. Run clean-6 generated the cases first,
+  drew the same mutants and caught all 30 and 20 (run record *Runs of the
+  1.2 GHz grade*).
 - Read by the grade's method, the least clock-to-output of the spine's output
   registers at FF is 34.3 ps on the routed top of release 1.2 too, below the
   38.4 ps on which the released plane's 8 ps rests. The released plane is not

@@ -242,22 +242,25 @@ The testbench is locked in this work, so they are not added, and the three stay
 listed.
 
 Correction, from run clean-6 (record *Clean sign-off run*): the three survived
-because this run read the wrong cases, not because the testbench misses them.
-It was started by hand (``signoff run ... --record``), not through
+in a run started by hand (``signoff run ... --record``), not through
 ``make signoff-grade-plane``, after the ECO build's patched tree had been made
-again. A new tree holds the released design's cases until
-``make eco-cases`` generates the patched model's cases in it, and the sign-off
-make targets do that before each run. The bench runs test=config, test=halve,
-test=rank and test=reset therefore read the released cases, made for the
-design without link weights. Clean-6 ran the same configuration through ``make signoff`` with the
-cases generated, drew the same mutants by number and change, and caught all of
-them: 30 of 30 and 20 of 20, mutants 0 and 11 by test=reset and mutant 110 by
-test=config, with lines 99.3% and branches 99.1% covered. The figures above
-stay as that run gave them; the README and the release notes take clean-6's.
+again. A new tree holds the released design's cases until ``make eco-cases``
+generates the patched model's cases in it; the sign-off make targets do that
+before each run, and a run started by hand does not. That run's tree was not
+kept, so which cases it read is inferred, not seen: clean-6 ran the same
+configuration through ``make signoff`` with the cases generated, drew the same
+mutants by number and change, and caught all of them (30 of 30 and 20 of 20),
+mutants 0 and 11 by test=reset and mutant 110 by test=config, two of the four
+runs whose cases differ between the released and the patched model (config,
+halve, rank and reset); and the plane's earlier run through the make target
+(``make signoff-grade-plane``) logged no survivor. Clean-6 covered lines 99.3%
+and branches 99.1%. The figures above stay as that run gave them; the README
+and the release notes take clean-6's.
+
 The grade's top run above was also started by hand, and which cases its tree
-held then was not recorded; in clean-6 the top caught 30 of 30 and 20 of 20 as here, with lines 99.7% and
-branches 99.6% covered (99.4% and 99.2% above), and setup, hold, drop and power
-as above.
+held then was not recorded. In clean-6 the top caught 30 of 30 and 20 of 20 as
+here, with lines 99.7% and branches 99.6% covered (99.4% and 99.2% above), and
+setup, hold, drop and power as above.
 
 Cost against the ECO build
 --------------------------
