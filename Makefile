@@ -22,7 +22,7 @@ include scripts/clock.mk
 include flow/grade.mk
 include scripts/footprint.mk
 
-.PHONY: help ci check-lock check-function check-early check-slvt check-eco-weights signoff signoff-plane signoff-top own-checks \
+.PHONY: help ci check-lock check-function check-early check-early-eco check-slvt check-eco-weights signoff signoff-plane signoff-top own-checks \
     eco-checks signoff-eco
 
 help:
@@ -50,6 +50,14 @@ check-early: ci-flow-plane synth-top
 	$(SIGNOFF) run signoff/kanoite_plane.toml -j $(SIGNOFF_THREADS) --early $(PLANE_BUILD)/detailplace/kanoite_plane.def --out build/signoff/early_kanoite_plane
 	$(SIGNOFF) run signoff/kanoite_spr.toml -j $(SIGNOFF_THREADS) -D plane_views=$(PLANE_VIEWS) --early $(TOP_BUILD)/synth/kanoite_spr.v --out build/signoff/early_kanoite_spr
 
+# Early check of both ECO levels on their synthesized netlists
+# The ECO keeps the plane's outline and pins, so the top is read against the placed frozen plane's views.
+check-early-eco: ci-flow-plane $(ECO_PLANE_SYNTH)/kanoite_plane.v $(ECO_TOP)/synth/kanoite_spr.v
+	$(SIGNOFF) run signoff/kanoite_plane_eco.toml -j $(SIGNOFF_THREADS) --early $(ECO_PLANE_SYNTH)/kanoite_plane.v \
+	    --out build/signoff/early_kanoite_plane_eco
+	$(SIGNOFF) run signoff/kanoite_spr_eco.toml -j $(SIGNOFF_THREADS) -D plane_views=$(PLANE_VIEWS) \
+	    --early $(ECO_TOP)/synth/kanoite_spr.v --out build/signoff/early_kanoite_spr_eco
+
 # SLVT share of each level's netlist
 check-slvt: synth-plane synth-top
 
@@ -57,8 +65,8 @@ check-slvt: synth-plane synth-top
 check-eco-weights:
 	$(MAKE) -f eco/cases.mk eco-weights
 
-ci: check-lock check-function check-convergence ci-flow-plane equiv-plane check-early check-slvt check-eco-weights \
-    check-early-grade
+ci: check-lock check-function check-convergence ci-flow-plane equiv-plane check-early check-early-eco check-slvt \
+    check-eco-weights check-early-grade
 	@echo "ci: PASS"
 
 # Sign-off of every level from a clean build, then the project's own checks
