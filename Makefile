@@ -22,8 +22,8 @@ include scripts/clock.mk
 include flow/grade.mk
 include scripts/footprint.mk
 
-.PHONY: help ci check-lock check-function check-early check-early-eco check-slvt check-eco-weights signoff signoff-plane signoff-top own-checks \
-    eco-checks signoff-eco
+.PHONY: help ci check-lock check-function check-early check-early-eco check-slvt check-eco-weights signoff signoff-plane \
+    signoff-top own-checks eco-checks signoff-eco
 
 help:
 	@echo "make ci              checks that run on every landing"
@@ -52,7 +52,7 @@ check-early: ci-flow-plane synth-top
 
 # Early check of both ECO levels on their synthesized netlists
 # The ECO keeps the plane's outline and pins, so the top is read against the placed frozen plane's views.
-check-early-eco: ci-flow-plane $(ECO_PLANE_SYNTH)/kanoite_plane.v $(ECO_TOP)/synth/kanoite_spr.v
+check-early-eco: views-plane $(ECO_PLANE_SYNTH)/kanoite_plane.v $(ECO_TOP)/synth/kanoite_spr.v
 	$(SIGNOFF) run signoff/kanoite_plane_eco.toml -j $(SIGNOFF_THREADS) --early $(ECO_PLANE_SYNTH)/kanoite_plane.v \
 	    --out build/signoff/early_kanoite_plane_eco
 	$(SIGNOFF) run signoff/kanoite_spr_eco.toml -j $(SIGNOFF_THREADS) -D plane_views=$(PLANE_VIEWS) \

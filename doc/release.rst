@@ -15,7 +15,8 @@ six; ``make handoff handoff-eco handoff-grade`` then collected the hand-off
 views of the three builds. The released four levels' netlists and DEF files
 are those of release 1.2, byte for byte. The grade's are those of commit
 6c5f186 (the plane's first built at 3f141ac), where they were built stage by
-stage. Later commits change only documents and run records.
+stage. Later commits change documents and run records, and add the early
+check of both ECO levels to ``make ci``, which builds no layout.
 
 Release 1.2 stays buildable from its commit, baefb71: clone the repository,
 check out baefb71, make ``build/`` an empty folder or a link to one, and run
