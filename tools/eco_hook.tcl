@@ -19,3 +19,8 @@ proc repair_setup {margin} {
 proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Keep the named nets on a range of routing layers, in global and detailed routing
+proc keep_layers {nets bottom top} {
+    set_net_routing -layers $bottom-$top $nets
+}

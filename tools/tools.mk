@@ -164,3 +164,90 @@ equiv-eco-plane: $(ECO_PLACED_PLANE) $(ECO_PLANE_SYNTH)/kanoite_plane.v
 	@echo "eqcheck-eco-plane: $(ECO_PLACED_PLANE) against the patched RTL"
 	@cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 	    status=$$?; grep -h 'Verdict' eqcheck.out; echo "eqcheck-eco-plane: exit $$status"; exit $$status
+
+# Equivalence of a routed top with its RTL, every plane copy and register file a box compared at its pins
+# The hints are the stages of the build's own synthesis, in synth/ beside the netlist's final/. Where the build
+# keeps none, as the ECO top does, the top is synthesized from the same RTL into the check's folder.
+TOP_BUILD ?= build/kanoite_spr
+EQUIV_TOP_NETLIST ?= $(TOP_BUILD)/final/kanoite_spr.v
+EQUIV_TOP_RTL ?= $(RTL_DIR)
+EQUIV_TOP_STAGES ?= $(dir $(EQUIV_TOP_NETLIST))../synth/stages
+EQUIV_TOP_DIR ?= $(TOP_BUILD)/equivalence
+EQUIV_TOP_NEGATIVE_DIR ?= $(EQUIV_TOP_DIR)_negative
+EQUIV_TOP_THREADS ?= $(TOOL_THREADS)
+EQUIV_TOP_WALL ?= $(EQUIV_WALL)
+EQUIV_TOP_SWAP_REGISTERS ?= u_spine.u_config.
+EQUIV_TOP_SOURCES = $(EQUIV_TOP_RTL)/kanoite_pkg.sv \
+    $(filter-out $(EQUIV_TOP_RTL)/kanoite_pkg.sv,$(sort $(wildcard $(EQUIV_TOP_RTL)/*.sv)))
+EQUIV_TOP_LIBERTY = $(SS_LIBS) $(ASAP7_LIB)/fakeregfile_64x64.lib
+
+.PHONY: equiv-top equiv-top-negative
+
+# Reference, hints, netlist copy and job of one check: $(call equiv_top_inputs,folder,netlist,name)
+# Spare clusters stay in the copy. The checker reads their gates and flops as logic that reaches no compare
+# point, and a spare cell that a later fix puts to use is proved with the rest.
+define equiv_top_inputs
+	@test -s "$(2)" || { echo "$(3): no netlist $(2)"; exit 1; }
+	@test -s "$(EQUIV_TOP_RTL)/kanoite_spr.sv" || { echo "$(3): no top level in $(EQUIV_TOP_RTL)"; exit 1; }
+	@case "$(EQUIV_TOP_THREADS)" in 1|2|3|4) ;; \
+	    *) echo "$(3): EQUIV_TOP_THREADS is $(EQUIV_TOP_THREADS), at most 4"; exit 1;; esac
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@echo "$(3): reference from $(EQUIV_TOP_RTL) at DEST_ENTRIES $(DEST_ENTRIES)"
+	@$(SYNTH) ref --top kanoite_spr --blackbox kanoite_plane $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+	    -D KANOITE_DEST_ENTRIES=$(DEST_ENTRIES) --remove-port scan_out --findings $(1)/in/ref.findings \
+	    -o $(1)/in/ref.v $(EQUIV_TOP_SOURCES) > $(1)/ref.log 2>&1 \
+	    || { cat $(1)/ref.log; exit 1; }
+	@grep -E '^(x|z|undriven|full_case|parallel_case|latch|async|stop) ' $(1)/in/ref.findings || true
+	@if test -d "$(EQUIV_TOP_STAGES)"; then \
+	    echo "$(3): hints from $(EQUIV_TOP_STAGES)"; \
+	    cp -r $(EQUIV_TOP_STAGES) $(1)/in/stages; \
+	else \
+	    echo "$(3): no stages in $(EQUIV_TOP_STAGES), so the top is synthesized from $(EQUIV_TOP_RTL) for hints"; \
+	    mkdir -p $(1)/synth; \
+	    $(SYNTH) tools/synth.tcl level top out $(1)/synth dest $(DEST_ENTRIES) rtl $(EQUIV_TOP_RTL) \
+	        threads $(EQUIV_TOP_THREADS) > $(1)/synth/synth.log 2>&1 \
+	        || { tail -n 30 $(1)/synth/synth.log; echo "$(3): synthesis failed, see $(1)/synth/synth.log"; exit 1; }; \
+	    cp -r $(1)/synth/stages $(1)/in/stages; \
+	fi
+	@$(PYTHON) tools/drop_output_ports.py $(2) --top kanoite_spr --port scan_out -o $(1)/in/kanoite_spr.v
+	@echo "$(3): $$(grep -cE '^\s*\w+\s+spare_c[0-9]+_\w+\s*\(' $(1)/in/kanoite_spr.v) spare cells in the netlist"
+	@sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(EQUIV_TOP_LIBERTY))))|" \
+	    -e 's|@THREADS@|$(EQUIV_TOP_THREADS)|' -e 's|@WALL@|$(EQUIV_TOP_WALL)|' tools/eqcheck_top.yaml > $(1)/job.yaml
+endef
+
+# Run the checker in the real folder, and stop it if it outlives its own budget
+define equiv_top_run
+	@cd $$(realpath $(1)) || exit 1; \
+	    timeout --kill-after=60 $$(($(EQUIV_TOP_WALL) + 300)) $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+	    echo $$? > status; grep -h 'Verdict' eqcheck.out || true
+endef
+
+# Only exit 0 with the verdict EQUIVALENT is a pass, and the verdict must count every box of the netlist
+equiv-top:
+	$(call equiv_top_inputs,$(EQUIV_TOP_DIR),$(EQUIV_TOP_NETLIST),eqcheck-top)
+	@echo "eqcheck-top: $(EQUIV_TOP_NETLIST) against $(EQUIV_TOP_RTL)"
+	$(call equiv_top_run,$(EQUIV_TOP_DIR))
+	@cd $(EQUIV_TOP_DIR) && status=$$(cat status); \
+	    boxes=$$(grep -cE '^\s*(kanoite_plane|fakeregfile_\w+)\s' in/kanoite_spr.v); \
+	    test $$status = 0 || { echo "eqcheck-top: FAIL, exit $$status"; exit 1; }; \
+	    grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.out \
+	        || { echo "eqcheck-top: FAIL, exit 0 without the verdict EQUIVALENT"; exit 1; }; \
+	    grep -qE "boxes, compared at their pins alone: $$boxes([^0-9]|$$)" eqcheck.out \
+	        || { echo "eqcheck-top: FAIL, the verdict does not count the $$boxes boxes of the netlist"; exit 1; }; \
+	    echo "eqcheck-top: pass (exit 0), $$boxes boxes compared at their pins"
+
+# The same check on a copy with one gate of the spine's configuration unit swapped for its twin, which the
+# checker must report as a difference; no answer or a time-out fails this target too
+equiv-top-negative:
+	$(call equiv_top_inputs,$(EQUIV_TOP_NEGATIVE_DIR),$(EQUIV_TOP_NETLIST),eqcheck-top-negative)
+	@$(PYTHON) tools/swap_gate.py $(EQUIV_TOP_NEGATIVE_DIR)/in/kanoite_spr.v --register $(EQUIV_TOP_SWAP_REGISTERS) \
+	    $(addprefix --liberty ,$(EQUIV_TOP_LIBERTY)) -o $(EQUIV_TOP_NEGATIVE_DIR)/in/swapped.v
+	@mv $(EQUIV_TOP_NEGATIVE_DIR)/in/swapped.v $(EQUIV_TOP_NEGATIVE_DIR)/in/kanoite_spr.v
+	@echo "eqcheck-top-negative: $(EQUIV_TOP_NETLIST) with one gate swapped against $(EQUIV_TOP_RTL)"
+	$(call equiv_top_run,$(EQUIV_TOP_NEGATIVE_DIR))
+	@cd $(EQUIV_TOP_NEGATIVE_DIR) && status=$$(cat status); \
+	    if test $$status = 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' eqcheck.out; then \
+	        echo "eqcheck-top-negative: the swapped gate was caught (exit 1)"; \
+	    else \
+	        echo "eqcheck-top-negative: FAIL, exit $$status without a reported difference"; exit 1; \
+	    fi
