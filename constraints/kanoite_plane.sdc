@@ -69,11 +69,13 @@ if {$mode eq "shift"} {
 }
 
 # Least delay from the spine's registers
-# Every spine input but the test inputs comes from a spine register beside the band, so its least delay is that
-# register's clock-to-output at FF less the 30 ps that the top's tree allows between the spine's registers and a
-# plane's, with no wire: 8.0 ps from 38.4 ps on the routed top of release 1.1, and 4.0 ps for the 1.2 GHz grade
-# from 34.4 ps on its routed top. The test inputs come from the die's pins and keep 0.
-set spine_least [dict get {888.8 8.0 833.3 4.0} $func_period]
+# Every spine input but the test inputs comes from a spine register beside the band. Those registers are
+# SDFHx1 RVT flops, which the layout never resizes or swaps, so their least clock-to-output at FF is that of
+# the Liberty table at its least clock slew and at the lightest plane pin with no wire, 31.2 ps after the early
+# derate. Less the 30 ps that the top's tree allows between the spine's registers and a plane's, the least delay
+# is 1.0 ps at both periods. A check on the routed top holds every such register to 31.0 ps. The test inputs
+# come from the die's pins and keep 0.
+set spine_least 1.0
 set spine_registered [get_ports {rst_n lkp_valid lkp_dest[*] gnt_valid gnt_hit gnt_link[*] gnt_halve cel_data[*]
                                  cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set spine_test [get_ports {scan_en scan_in[*]}]
