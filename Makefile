@@ -21,6 +21,7 @@ include scripts/slvt.mk
 include scripts/clock.mk
 include flow/grade.mk
 include scripts/footprint.mk
+include eco/fix.mk
 include scripts/c2o.mk
 
 .PHONY: help ci check-lock check-function check-early check-early-eco check-slvt check-eco-weights signoff signoff-plane \

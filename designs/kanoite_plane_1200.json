@@ -1,16 +1,16 @@
 {
   "top": "kanoite_plane",
   "files": [
-    "build/eco/tree/rtl/kanoite_pkg.sv",
-    "build/eco/tree/rtl/kanoite_clock_gate.sv",
-    "build/eco/tree/rtl/kanoite_ram_128x64.sv",
-    "build/eco/tree/rtl/kanoite_count.sv",
-    "build/eco/tree/rtl/kanoite_reach.sv",
-    "build/eco/tree/rtl/kanoite_cell_buffer.sv",
-    "build/eco/tree/rtl/kanoite_crossbar.sv",
-    "build/eco/tree/rtl/kanoite_link.sv",
-    "build/eco/tree/rtl/kanoite_plane_config.sv",
-    "build/eco/tree/rtl/kanoite_plane.sv"
+    "build/eco/fix_tree/rtl/kanoite_pkg.sv",
+    "build/eco/fix_tree/rtl/kanoite_clock_gate.sv",
+    "build/eco/fix_tree/rtl/kanoite_ram_128x64.sv",
+    "build/eco/fix_tree/rtl/kanoite_count.sv",
+    "build/eco/fix_tree/rtl/kanoite_reach.sv",
+    "build/eco/fix_tree/rtl/kanoite_cell_buffer.sv",
+    "build/eco/fix_tree/rtl/kanoite_crossbar.sv",
+    "build/eco/fix_tree/rtl/kanoite_link.sv",
+    "build/eco/fix_tree/rtl/kanoite_plane_config.sv",
+    "build/eco/fix_tree/rtl/kanoite_plane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -28,43 +28,43 @@
   "bench": {
     "top": "kanoite_tb",
     "files": [
-      "build/eco/tree/rtl/kanoite_sync.sv",
-      "build/eco/tree/rtl/kanoite_ram_64x64.sv",
-      "build/eco/tree/rtl/kanoite_spine_reset.sv",
-      "build/eco/tree/rtl/kanoite_spine_counter.sv",
-      "build/eco/tree/rtl/kanoite_ingress.sv",
-      "build/eco/tree/rtl/kanoite_sequence.sv",
-      "build/eco/tree/rtl/kanoite_inflight.sv",
-      "build/eco/tree/rtl/kanoite_delay_line.sv",
-      "build/eco/tree/rtl/kanoite_rank.sv",
-      "build/eco/tree/rtl/kanoite_queue_credit.sv",
-      "build/eco/tree/rtl/kanoite_config.sv",
-      "build/eco/tree/rtl/kanoite_spine.sv",
-      "build/eco/tree/rtl/kanoite_spr.sv",
-      "build/eco/tree/tb/kanoite_tb.sv"
+      "build/eco/fix_tree/rtl/kanoite_sync.sv",
+      "build/eco/fix_tree/rtl/kanoite_ram_64x64.sv",
+      "build/eco/fix_tree/rtl/kanoite_spine_reset.sv",
+      "build/eco/fix_tree/rtl/kanoite_spine_counter.sv",
+      "build/eco/fix_tree/rtl/kanoite_ingress.sv",
+      "build/eco/fix_tree/rtl/kanoite_sequence.sv",
+      "build/eco/fix_tree/rtl/kanoite_inflight.sv",
+      "build/eco/fix_tree/rtl/kanoite_delay_line.sv",
+      "build/eco/fix_tree/rtl/kanoite_rank.sv",
+      "build/eco/fix_tree/rtl/kanoite_queue_credit.sv",
+      "build/eco/fix_tree/rtl/kanoite_config.sv",
+      "build/eco/fix_tree/rtl/kanoite_spine.sv",
+      "build/eco/fix_tree/rtl/kanoite_spr.sv",
+      "build/eco/fix_tree/tb/kanoite_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/tree/tests/cases"
+      "build/eco/fix_tree/tests/cases"
     ],
     "instance": "dut.u_plane0",
     "plusargs": [
-      "+test=workload +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=rank +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=halve +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=hold +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=drops +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=config +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=credits +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=reset +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=random +seed=1 +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=random +seed=2 +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=random +seed=3 +cases=build/eco/tree/tests/cases +period_ns=0.8333",
-      "+test=protocol +cases=build/eco/tree/tests/cases +period_ns=0.8333"
+      "+test=workload +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=rank +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=halve +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=hold +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=drops +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=config +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=credits +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=reset +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=random +seed=1 +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=random +seed=2 +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=random +seed=3 +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333",
+      "+test=protocol +cases=build/eco/fix_tree/tests/cases +period_ns=0.8333"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/tree/model/kanoite_model.py",
+  "model": "build/eco/fix_tree/model/kanoite_model.py",
   "macros": [
     "fakeregfile_128x64"
   ],

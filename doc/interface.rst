@@ -308,7 +308,8 @@ Bits        Response field
 ==========  ===============================================================
 63          1
 62          Write
-61          Error: a spine address that holds no register
+61          Error: the address holds no register (see Spine registers and Plane
+            registers)
 50 to 48    Beat of the command (1 to 7)
 47 to 32    Address
 31 to 16    Tag of the configuration cell
@@ -338,7 +339,9 @@ Address    Access   Reset             Contents
 
 Counters saturate at 0xFFFF. A write of any value clears a counter (W0). A spine
 address whose bits 14 to 0 are not 0x000 to 0x005 holds no register: it reads 0,
-a write to it changes nothing, and its response has the error bit set.
+a write to it changes nothing, and its response has the error bit set. This holds
+in every build. In the 1.2 GHz grade the spine also sets the error bit for a
+plane address that holds no register (see Plane registers).
 
 Plane registers
 ~~~~~~~~~~~~~~~
@@ -355,8 +358,32 @@ other                        R        0       Spare: reads 0, writes are ignored
 ===========================  =======  ======  ===========================================
 
 Only bits that a register holds are written; the rest read 0. A write to a
-read-only register or a spare address is ignored and answered without error.
-``credit_overflow`` saturates at 0xFFFF.
+read-only register is ignored and answered without error. ``credit_overflow``
+saturates at 0xFFFF.
+
+A spare address reads 0, and a write to it changes nothing, in every build. The
+error bit of its response depends on the build:
+
+==================  ==========================================================
+Build               Error bit for a spare plane address
+==================  ==========================================================
+Frozen build        0
+ECO build           0
+1.2 GHz grade       1, for a command to one plane and for a broadcast
+==================  ==========================================================
+
+In the 1.2 GHz grade a local address (bits 11 to 0) holds a register when it
+lies in one of these ranges, which include the link weights (see Link weights):
+
+- 0x000 to ``DEST_ENTRIES``-1, the reach bits
+- 0x600 to 0x604, ``credit_overflow`` and the four weights
+- 0x610 to 0x613 and 0x620 to 0x623, the credit counters and queue fills
+- 0x800 to 0x800 + 4 x ``DEST_ENTRIES`` - 1, the counts
+
+Every other local address is spare. The spine decodes the local address itself,
+so the error bit does not depend on the planes' read data. A command to a spare
+address still goes to the planes that it names and takes as long as any plane
+command.
 
 The hold limit is 16 bits wide. With a limit of 0, a cell that finds no eligible
 link is dropped at once. Each cycle in which ``link_credit`` is 1 returns one
@@ -374,7 +401,7 @@ each of its four links:
 Local address                Access   Reset   Contents
 ===========================  =======  ======  ===========================================
 0x601 + l                    RW       0       Weight of link l in bits 1 to 0
-0x605 to 0x60F               R        0       Spare, as above
+0x605 to 0x60F               R        0       Spare, as above (error bit in the 1.2 GHz grade)
 ===========================  =======  ======  ===========================================
 
 A grant to link l adds ``64 << weight[l]`` bytes to its count (64, 128, 256 or

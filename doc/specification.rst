@@ -939,3 +939,53 @@ keeps the released bar, 53% placed within two points. Closure swaps threshold
 voltage, which keeps a cell's size, before it upsizes, and SLVT cells stay within
 32% at each level and on the die. ``make check-footprint`` compares the grade's
 placed and routed layouts with the released ones for these items.
+
+Plane address error
+~~~~~~~~~~~~~~~~~~~
+
+The grade's spine answers a command to a plane address that holds no register
+with the error bit of the response, as every build already does for a spine
+address (Kanoite-SPR interface, Plane registers). A plane answers every local
+address, with 0 for a spare one, so the planes cannot report it. The spine
+decodes the plane map itself from the command's address, and the error bit of
+a broadcast therefore does not wait for or depend on the planes' read data. The
+change is ``eco/fix_rtl.patch`` in the spine's configuration unit, applied after
+the link-weight patches, so the grade's sources are the RTL with
+``eco/rtl.patch`` and ``eco/fix_rtl.patch``. The frozen build, whose plane map
+has no weights, and the ECO build keep their sources and answer a spare plane
+address without the error bit, as before.
+
+The map is that of the plane's decode in the link-weight change. Where a is the
+local address (bits 11 to 0), these ranges hold registers:
+
+=======================================  =========================  ====================================
+Range                                    Registers                  Decode at 256 destinations
+=======================================  =========================  ====================================
+0 to ``DEST_ENTRIES``-1                  Reach bits                 a[11:8] = 0
+0x600 to 0x604                           Overflow and four weights  a[11:3] = 0x0C0 and a[2:0] at most 4
+0x610 to 0x613                           Credit counters            a[11:2] = 0x184
+0x620 to 0x623                           Queue fills                a[11:2] = 0x188
+0x800 to 0x800 + 4 x ``DEST_ENTRIES``-1  Counts                     a[11] = 1 and a[10] = 0
+=======================================  =========================  ====================================
+
+The first and last ranges are compares with ``DEST_ENTRIES``, as in the plane's
+own decode, so the map holds for every value from 128 to 384. The last range
+needs a[10:2] below ``DEST_ENTRIES``, and 4 x 384 - 1 still fits in the 11 bits
+below a[11]. Note that a plane register added later must be added to the spine's
+map as well, or its commands will be answered with the error bit.
+
+The three middle ranges share a[11:6] = 011000 and a[3] = 0, which takes six
+two-input gates. Their low bits (a[5:4] = 00 with a[2:0] at most 4, or a[2] = 0
+with a[5:4] = 01 or 10) take seven, and one gate joins the two parts. At 256
+destinations the reach bits take three gates and the counts one, two gates join
+the three terms, and the error bit becomes a select between the spine's and the
+plane's decode, two gates more than the AND that it replaces. That gives 22
+two-input gates and no register. At 128 or 384 destinations each of the two
+compares takes one gate more.
+
+The decode lies on the path from the command's beat select to the response
+register and its ring, beside the spine's own address decode. Its longest
+branch, from a[1:0] through the low bits of the middle ranges, the two joins and
+the select, is nine gate levels deep. At some 25 ps a level at SS that is under
+250 ps, far inside the 833.3 ps period, and the grade's sign-off timing covers
+the path as it covers every other.

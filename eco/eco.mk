@@ -13,7 +13,7 @@ ECO_PLANE_VIEWS ?= $(ECO_PLANE)/views_route
 
 # Patches, the RTL's first
 ECO_RTL_PATCH ?= eco/rtl.patch
-ECO_PATCHES := $(ECO_RTL_PATCH) $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
+ECO_PATCHES := $(ECO_RTL_PATCH) eco/model.patch eco/tb.patch
 ECO_FOLDERS := rtl models tb model tests tools
 ECO_SOURCES := $(shell find $(ECO_FOLDERS) -type f ! -path '*/__pycache__/*' | sort)
 

@@ -1,11 +1,11 @@
 # 1.2 GHz speed grade of the link-weight design
 #
-# A full implementation, from synthesis to GDS, of the patched sources of the ECO build at 833.3 ps, on the
-# footprint of release 1.2. Its rules are those of the released flow, run again by a second make with the
-# grade's folders, sources, settings and period, so that the released build's rules and folders stay as they
-# are. The grade's settings are flow/kanoite_plane_1200/settings.tcl and flow/kanoite_spr_1200/settings.tcl,
-# which read the released levels' settings and change only what the grade needs. The constraints take the
-# period from KANOITE_PERIOD.
+# A full implementation, from synthesis to GDS, of the patched sources of the ECO build with the plane address
+# error fix (the fix tree of eco/fix.mk) at 833.3 ps, on the footprint of release 1.2. Its rules are those of
+# the released flow, run again by a second make with the grade's folders, sources, settings and period, so that
+# the released build's rules and folders stay as they are. The grade's settings are
+# flow/kanoite_plane_1200/settings.tcl and flow/kanoite_spr_1200/settings.tcl, which read the released levels'
+# settings and change only what the grade needs. The constraints take the period from KANOITE_PERIOD.
 #
 # Read after scripts/clock.mk, whose variables the grade's clock report sets.
 ifndef CLOCK_OUT
@@ -24,8 +24,8 @@ GRADE_SIGNOFF_TOP := build/signoff/kanoite_spr_$(GRADE)
 GRADE_HANDOFF ?= build/handoff_$(GRADE)
 GRADE_RECORDS ?= $(wildcard runs/grade_*.rst)
 
-# The released flow's make with the grade's variables; the patched tree must stand first
-GRADE_MAKE = $(MAKE) --no-print-directory FLOW_GRADE=$(GRADE) KANOITE_PERIOD=$(GRADE_PERIOD) RTL_DIR=$(ECO_TREE)/rtl \
+# The released flow's make with the grade's variables; the fix tree must stand first
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_GRADE=$(GRADE) KANOITE_PERIOD=$(GRADE_PERIOD) RTL_DIR=$(FIX_TREE)/rtl \
     PLANE_BUILD=$(GRADE_PLANE) TOP_BUILD=$(GRADE_TOP) PLANE_SYNTH=$(GRADE_PLANE)/synth TOP_SYNTH=$(GRADE_TOP)/synth \
     PLACED_PLANE=$(GRADE_PLANE)/final/kanoite_plane.v EQUIV_DIR=$(GRADE_PLANE)/equivalence \
     SCAN_BUILD=$(GRADE_BUILD)/scan SLVT_DIR=$(GRADE_BUILD)/slvt PLANE_SIGNOFF=$(GRADE_SIGNOFF_PLANE) \
@@ -38,15 +38,15 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_GRADE=$(GRADE) KANOITE_PERIOD=$(G
     grade-checks-layout grade-checks-signoff \
     signoff-grade-plane signoff-grade-top signoff-grade handoff-grade check-early-grade
 
-# Synthesis of both levels from the patched tree
-grade-synth: eco-tree
+# Synthesis of both levels from the fix tree
+grade-synth: fix-tree
 	$(GRADE_MAKE) synth-plane synth-top
 
 # Plane through detailed placement, and to GDS with the routed views that the top reads
-grade-place-plane: eco-tree
+grade-place-plane: fix-tree
 	$(GRADE_MAKE) place-plane
 
-grade-plane: eco-tree
+grade-plane: fix-tree
 	$(GRADE_MAKE) gds-plane views-routed-plane
 
 # Top through detailed placement, and to GDS with its hand-off views
@@ -64,9 +64,9 @@ grade-views: grade-top
 grade-flat: grade-top
 	$(GRADE_MAKE) flat-timing
 
-# Sign-off of both levels; the bench runs read the ECO cases generated in the tree
+# Sign-off of both levels; the bench runs read the cases generated in the fix tree
 signoff-grade-plane: grade-plane
-	$(MAKE) -f eco/cases.mk eco-cases ECO_TREE=$(ECO_TREE)
+	$(MAKE) -f eco/cases.mk eco-cases ECO_TREE=$(FIX_TREE)
 	$(SIGNOFF) run signoff/kanoite_plane_$(GRADE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-grade-top: signoff-grade-plane grade-top
@@ -79,16 +79,16 @@ handoff-grade: grade-views
 	$(GRADE_MAKE) handoff
 
 # The project's own checks on the grade's layouts
-# The reset runs and the weight streams are those of the ECO build, whose patched sources the grade builds, with
-# the bench clock at the grade's period.
+# The reset runs and the weight streams run on the fix tree, whose sources the grade builds, with the bench clock
+# at the grade's period.
 GRADE_BENCH_PERIOD := 0.8333
 
 grade-checks: grade-checks-layout grade-checks-signoff
 
-# The checks that read the grade's sign-off runs, and the ECO build's reset runs and weight streams
+# The checks that read the grade's sign-off runs, and the fix tree's reset runs and weight streams
 grade-checks-signoff:
 	$(GRADE_MAKE) check-ir-spread check-ir-spread-negative clock-report
-	$(MAKE) eco-reset-runs check-eco-weights BENCH_PERIOD=$(GRADE_BENCH_PERIOD) PERIOD_NS=$(GRADE_BENCH_PERIOD)
+	$(MAKE) fix-reset-runs check-fix-weights BENCH_PERIOD=$(GRADE_BENCH_PERIOD) PERIOD_NS=$(GRADE_BENCH_PERIOD)
 
 # The checks that read the layouts alone, which can run beside the sign-off runs
 grade-checks-layout: grade-flat
@@ -97,7 +97,7 @@ grade-checks-layout: grade-flat
 
 # Early sign-off check of both grade levels for CI: the plane placed, with its taps, and the top's synthesized
 # netlist against the placed plane's views
-check-early-grade: eco-tree
+check-early-grade: fix-tree
 	$(GRADE_MAKE) place-plane views-plane synth-top
 	$(SIGNOFF) run signoff/kanoite_plane_$(GRADE).toml -j $(SIGNOFF_THREADS) \
 	    --early $(GRADE_PLANE)/detailplace/kanoite_plane.def --out build/signoff/early_kanoite_plane_$(GRADE)

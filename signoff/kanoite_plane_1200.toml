@@ -1,5 +1,5 @@
 # Kanoite-SPR plane partition sign-off, 1.2 GHz speed grade of the link-weight design
-# A full implementation of the ECO build's patched sources, with no frozen start
+# A full implementation of the ECO build's patched sources with the plane address error fix, from no frozen start
 include = "signoff/kanoite_plane_1200.limits.toml"
 design = "designs/kanoite_plane_1200.json"
 
@@ -21,7 +21,7 @@ vars = { KANOITE_PERIOD = "833.3" }
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco/tree/models/fakeregfile_128x64.sv"]
+model = ["build/eco/fix_tree/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -67,4 +67,4 @@ load_ff = 5.0
 # The spine's sequence table, simulated only: the top's bench tests the plane where it stands
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/eco/tree/models/fakeregfile_64x64.sv"]
+model = ["build/eco/fix_tree/models/fakeregfile_64x64.sv"]

@@ -1,5 +1,5 @@
 # Kanoite-SPR top-level sign-off, 1.2 GHz speed grade of the link-weight design
-# A full implementation of the ECO build's patched sources, with no frozen start
+# A full implementation of the ECO build's patched sources with the plane address error fix, from no frozen start
 include = "signoff/kanoite_spr_1200.limits.toml"
 design = "designs/kanoite_spr_1200.json"
 patience = 3
@@ -26,11 +26,11 @@ vars = { KANOITE_PERIOD = "833.3" }
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco/tree/models/fakeregfile_128x64.sv"]
+model = ["build/eco/fix_tree/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/eco/tree/models/fakeregfile_64x64.sv"]
+model = ["build/eco/fix_tree/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "kanoite_plane"
@@ -56,3 +56,9 @@ reason = "asynchronous reset pin, asserted at once and released through the sync
 what = "unread_input"
 names = ["in_data[16]", "in_data[17]", "in_data[18]", "in_data[19]", "in_data[20]", "in_data[21]", "in_data[22]", "in_data[23]", "in_data[24]", "in_data[25]", "in_data[26]", "in_data[27]", "in_data[28]", "in_data[29]", "in_data[30]", "in_data[31]"]
 reason = "beat 0 bits 31 to 16 receive the sequence number; the interface states that the value sent in is lost"
+
+# The spine answers a spare plane address without the error bit again, in the built fix tree
+[[fault]]
+name = "drop_plane_error"
+build = "patch --forward --batch --fuzz=0 build/eco/fix_tree/rtl/kanoite_config.sv tests/faults/drop_plane_error.patch"
+fails = "bench"
