@@ -23,6 +23,7 @@ include flow/grade.mk
 include scripts/footprint.mk
 include eco/fix.mk
 include scripts/c2o.mk
+include scripts/spares.mk
 
 .PHONY: help ci check-lock check-function check-early check-early-eco check-slvt check-eco-weights signoff signoff-plane \
     signoff-top own-checks eco-checks signoff-eco
@@ -80,11 +81,12 @@ signoff-top: signoff-plane gds-top
 
 own-checks: four-state random-start check-slvt check-floorplan-plane check-floorplan-top check-floorplan-negative \
     check-floorplan-negative-top check-flow-negative check-clock-negative flat-timing flat-timing-negative scan-shift \
-    clock-report clock-report-negative
+    clock-report clock-report-negative check-spares-final spare-reports
 	$(MAKE) check-convergence
 
 # The link-weight ECO, signed off after the frozen design, with its own checks
-eco-checks: equiv-eco-plane scan-shift-eco flat-timing-eco eco-reset-runs clock-report-eco
+eco-checks: equiv-eco-plane scan-shift-eco flat-timing-eco eco-reset-runs clock-report-eco check-spares-eco \
+    spare-reports-eco
 
 signoff-eco: signoff-eco-top eco-checks
 

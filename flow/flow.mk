@@ -13,7 +13,7 @@ PLANE_ROUTE_VIEWS ?= $(PLANE_BUILD)/views_route
 TOP_PLANE_VIEWS ?= $(PLANE_ROUTE_VIEWS)
 PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-FLOW_STAGES := floorplan pins pdn scanswap globalplace scanstitch repair detailplace
+FLOW_STAGES := floorplan pins pdn scanswap globalplace spares scanstitch repair detailplace
 FLOW_COMMON := $(addprefix flow/common/,flow.tcl platform.tcl macros.tcl pins.tcl scan.tcl) $(FLOW_HOOK)
 STAMP = $(PYTHON) flow/stamp.py
 
@@ -26,14 +26,17 @@ stage_tcl.scanswap := scan_swap
 stage_tcl.globalplace := global_place
 stage_tcl.scanstitch := scan_stitch
 stage_tcl.repair := repair
+stage_tcl.spares := spares
 stage_tcl.detailplace := detail_place
 previous.pins := floorplan
 previous.pdn := pins
 previous.scanswap := pdn
 previous.globalplace := scanswap
-previous.scanstitch := globalplace
+previous.scanstitch := spares
 previous.repair := scanstitch
+previous.spares := globalplace
 previous.detailplace := repair
+helpers.spares := flow/common/spare_plan.py
 
 # Run one stage: level, build folder, stage, script, extra environment
 define run_stage
@@ -68,7 +71,7 @@ $(3)/floorplan/$(1).odb: $(3)/floorplan/inputs.stamp
 
 $(foreach stage,$(wordlist 2,$(words $(FLOW_STAGES)),$(FLOW_STAGES)),
 $(3)/$(stage)/inputs.stamp: $(3)/$(previous.$(stage))/$(1).odb $(6) $(call flow_script,$(1),$(stage_tcl.$(stage))) \
-    flow-inputs
+    $(helpers.$(stage)) flow-inputs
 	$$(call write_stamp,$$@,$$^,$(5))
 
 $(3)/$(stage)/$(1).odb: $(3)/$(stage)/inputs.stamp

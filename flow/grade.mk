@@ -93,7 +93,7 @@ grade-checks-signoff:
 # The checks that read the layouts alone, which can run beside the sign-off runs
 grade-checks-layout: grade-flat
 	$(GRADE_MAKE) scan-shift check-slvt-routed check-slvt-routed-negative equiv-plane check-clock-negative
-	$(MAKE) check-footprint-plane check-footprint-top check-footprint-negative
+	$(MAKE) check-footprint-plane check-footprint-top check-footprint-negative check-spares-grade
 
 # Early sign-off check of both grade levels for CI: the plane placed, with its taps, and the top's synthesized
 # netlist against the placed plane's views

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed level."""
+"""Floorplan, scan and spare cell checks of a level."""
 
 import argparse
 import math
@@ -201,22 +201,80 @@ def rotate(orient, x, y):
 
 
 def read_settings(path, _sourcing=()):
-    """Plain 'set NAME VALUE' lines of a settings file, braces kept as the value's text. A 'source' line at the
-    start of a line reads the named settings file at that point, so that the lines after it override its values
-    (a speed grade's settings read the released level's first)."""
+    """Plain 'set NAME VALUE' lines of a settings file. A braced value is kept as the text inside its outer
+    braces, nested lists included. A 'source' line at the start of a line reads the named settings file at that
+    point, so that the lines after it override its values (a speed grade's settings read the released level's
+    first)."""
     values = {}
     text = open(path).read()
     here = os.path.realpath(path)
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\[[^\]]*\]|\"[^\"]*\"|\S+)|^source\s+(.*?)\s*$", text, re.M):
-        if match.group(3) is not None:
-            sourced = sourced_path(match.group(3), path)
+    line = re.compile(r"^set\s+(\w+)\s+|^source\s+(.*?)\s*$", re.M)
+    word = re.compile(r"\[[^\]]*\]|\"[^\"]*\"|\S+")
+    position = 0
+    while True:
+        match = line.search(text, position)
+        if not match:
+            return values
+        position = match.end()
+        if match.group(2) is not None:
+            sourced = sourced_path(match.group(2), path)
             if os.path.realpath(sourced) in _sourcing + (here,):
                 raise CheckError("settings %s source %s again" % (path, sourced))
             values.update(read_settings(sourced, _sourcing + (here,)))
             continue
-        value = match.group(2).strip("{}\"")
-        values[match.group(1)] = value
-    return values
+        if text.startswith("{", position):
+            end = closing_brace(text, position, "%s, set %s" % (path, match.group(1)))
+            values[match.group(1)] = text[position + 1:end]
+            position = end + 1
+            continue
+        value = word.match(text, position)
+        if not value:
+            raise CheckError("settings %s set %s to nothing" % (path, match.group(1)))
+        values[match.group(1)] = value.group(0).strip("{}\"")
+        position = value.end()
+
+
+def closing_brace(text, start, where):
+    """Index of the brace that closes the one at start; a backslash escapes the character after it."""
+    depth = 0
+    index = start
+    while index < len(text):
+        char = text[index]
+        if char == "\\":
+            index += 2
+            continue
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+        index += 1
+    raise CheckError("%s: unbalanced braces" % where)
+
+
+def tcl_list(text, where):
+    """Words of a Tcl list, a braced word given as the text inside its braces."""
+    bare = re.compile(r"[^\s{}]+")
+    words = []
+    position = 0
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position == len(text):
+            return words
+        if text[position] == "{":
+            end = closing_brace(text, position, where)
+            words.append(text[position + 1:end])
+            position = end + 1
+            if position < len(text) and not text[position].isspace():
+                raise CheckError("%s: text right after a closing brace" % where)
+        else:
+            match = bare.match(text, position)
+            if not match:
+                raise CheckError("%s: stray brace" % where)
+            words.append(match.group(0))
+            position = match.end()
 
 
 def sourced_path(argument, path):
@@ -459,21 +517,32 @@ def check_halos(report, layout, settings):
 
     soft = [b["box"] for b in layout.design["blockages"] if b["soft"]]
     missing = []
-    hold_band_macros = [m for m in macros if layout.lefs[layout.master_name(m)]["class"] == "BLOCK"
-                        and layout.master_name(m).startswith("fakeregfile")]
+    hold_band_macros = register_files(layout)
     for macro in hold_band_macros:
-        box = layout.boxes[macro]
-        if layout.pin_side(macro) == "left":
-            want = (max(box[0] - halo - band, layout.die_box[0]), box[1], box[0] - halo, box[3])
-        else:
-            want = (box[2] + halo, box[1], min(box[2] + halo + band, layout.die_box[2]), box[3])
-        if want[2] - want[0] < 0.01:
+        want = hold_band_box(layout, macro, halo, band)
+        if want is None:
             continue
         if not any(abs(s[0] - want[0]) < 0.06 and abs(s[2] - want[2]) < 0.06 and s[1] <= want[1] + 0.06
                    and s[3] >= want[3] - 0.06 for s in soft):
             missing.append(macro)
     report.check("halos:hold_bands", not missing, "%d register files, %d without a %.1f um soft band on the pin "
                  "side%s" % (len(hold_band_macros), len(missing), band, (" (%s)" % missing[0]) if missing else ""))
+
+
+def register_files(layout):
+    return [m for m in layout.boxes if layout.is_block(m) and layout.lefs[layout.master_name(m)]["class"] == "BLOCK"
+            and layout.master_name(m).startswith("fakeregfile")]
+
+
+def hold_band_box(layout, macro, halo, band):
+    """Band for hold buffers beyond the halo on a register file's pin side, cut at the die; None where the die
+    leaves no room for it."""
+    box = layout.boxes[macro]
+    if layout.pin_side(macro) == "left":
+        want = (max(box[0] - halo - band, layout.die_box[0]), box[1], box[0] - halo, box[3])
+    else:
+        want = (box[2] + halo, box[1], min(box[2] + halo + band, layout.die_box[2]), box[3])
+    return want if want[2] - want[0] >= 0.01 else None
 
 
 def facing_rule(report, layout, names, name, settings):
@@ -1009,6 +1078,307 @@ def check_top(report, layout, netlist, settings, block_lef):
                  "chains 0 to 15 through the planes%s" % ((", " + "; ".join(faults[:3])) if faults else ""))
 
 
+# Spare cells
+
+SPARE_ROLES = {"inv1": "INVx1_ASAP7_75t_R", "inv2": "INVx2_ASAP7_75t_R", "buf2": "BUFx2_ASAP7_75t_R",
+               "buf4": "BUFx4_ASAP7_75t_R", "nand2": "NAND2x1_ASAP7_75t_R", "nor2": "NOR2x1_ASAP7_75t_R",
+               "and2": "AND2x2_ASAP7_75t_R", "or2": "OR2x2_ASAP7_75t_R", "xor2": "XOR2x1_ASAP7_75t_R",
+               "ao21": "AO21x1_ASAP7_75t_R", "oa21": "OA21x2_ASAP7_75t_R", "dff0": "DFFHQNx1_ASAP7_75t_R",
+               "dff1": "DFFHQNx1_ASAP7_75t_R", "tiehi": "TIEHIx1_ASAP7_75t_R", "tielo": "TIELOx1_ASAP7_75t_R"}
+SPARE_NAME = re.compile(r"^spare_c(\d{2,})_([a-z0-9]+)$")
+SPARE_TIES = {"tiehi": "hi", "tielo": "lo"}
+SPARE_CHECKS = ["spares:clusters", "spares:ties", "spares:count", "spares:reach", "spares:keepouts"]
+UNCOUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+CLOCK_PORT = "clk"
+CLOCK_CELL = re.compile(r"^(BUF|INV|HB|ICG)")
+
+
+def spare_settings(settings):
+    """Share limits in percent, reach in um and the named keep-out boxes of a level's settings."""
+    for name in ("spare_share", "spare_reach", "spare_keepouts"):
+        if name not in settings:
+            raise CheckError("settings give no %s" % name)
+    try:
+        low, high = map(float, tcl_list(settings["spare_share"], "spare_share"))
+    except ValueError:
+        raise CheckError("spare_share is '%s', not two percentages" % settings["spare_share"])
+    if not 0 <= low < high:
+        raise CheckError("spare_share %s gives no range" % settings["spare_share"])
+    reach = number(settings, "spare_reach")
+    if reach <= 0:
+        raise CheckError("spare_reach is %s" % settings["spare_reach"])
+    words = tcl_list(settings["spare_keepouts"], "spare_keepouts")
+    if len(words) % 2:
+        raise CheckError("spare_keepouts holds %d words, not pairs of a name and a box" % len(words))
+    keepouts = []
+    for name, box in zip(words[::2], words[1::2]):
+        try:
+            x1, y1, x2, y2 = map(float, tcl_list(box, "spare_keepouts %s" % name))
+        except ValueError:
+            raise CheckError("spare_keepouts gives %s as '%s', not four numbers" % (name, box))
+        if x1 >= x2 or y1 >= y2:
+            raise CheckError("spare_keepouts gives %s no area" % name)
+        keepouts.append((name, (x1, y1, x2, y2)))
+    return (low, high), reach, keepouts
+
+
+class Spares:
+    """Spare cells of a layout by cluster number and role, and the cells named as spares that fit no role."""
+
+    def __init__(self, layout):
+        self.layout = layout
+        self.clusters = defaultdict(dict)
+        self.strays = []
+        for name in sorted(layout.design["components"]):
+            if not name.startswith("spare_"):
+                continue
+            match = SPARE_NAME.match(name)
+            if match and match.group(2) in SPARE_ROLES:
+                self.clusters[match.group(1)][match.group(2)] = name
+            else:
+                self.strays.append(name)
+        self.names = {n for members in self.clusters.values() for n in members.values()} | set(self.strays)
+
+    def numbers(self):
+        return sorted(self.clusters, key=lambda n: (int(n), n))
+
+    def faults(self, cluster):
+        members = self.clusters[cluster]
+        components = self.layout.design["components"]
+        missing = [role for role in SPARE_ROLES if role not in members]
+        faults = ["lacks %s" % " ".join(missing)] if missing else []
+        for role, name in sorted(members.items()):
+            if components[name]["master"] != SPARE_ROLES[role]:
+                faults.append("%s is %s" % (role, components[name]["master"]))
+            if components[name]["status"] != "FIXED":
+                faults.append("%s is %s" % (role, components[name]["status"]))
+        return faults
+
+    def whole(self):
+        return [n for n in self.numbers() if not self.faults(n)]
+
+    def box(self, cluster):
+        boxes = [self.layout.boxes[n] for n in self.clusters[cluster].values() if n in self.layout.boxes]
+        if not boxes:
+            return None
+        return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes),
+                max(b[3] for b in boxes))
+
+    def centre(self, cluster):
+        box = self.box(cluster)
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    def ties(self, cluster):
+        return "spare_c%s_hi" % cluster, "spare_c%s_lo" % cluster
+
+    def uses(self, cluster, role):
+        """What makes one spare used: an input on a net other than its cluster's tie nets, or an output with a
+        load. A flop's clock is not counted, as it is on the clock tree as built. A tie cell's loads are those
+        outside its own cluster."""
+        layout = self.layout
+        name = self.clusters[cluster][role]
+        members = set(self.clusters[cluster].values())
+        found = []
+        for pin, spec in sorted(layout.master(name)["pins"].items()):
+            net = layout.net_of.get((name, pin))
+            if spec["use"] in ("POWER", "GROUND") or net is None:
+                continue
+            if spec["direction"] == "INPUT":
+                if not (pin == "CLK" and role.startswith("dff")) and net not in self.ties(cluster):
+                    found.append("%s on %s" % (pin, net))
+            elif spec["direction"] == "OUTPUT":
+                loads = [c for c in layout.design["nets"].get(net, []) if c != (name, pin)]
+                if role in SPARE_TIES:
+                    loads = [c for c in loads if c[0] not in members]
+                if loads:
+                    found.append("%s drives %d load%s on %s" % (pin, len(loads), "" if len(loads) == 1 else "s",
+                                                                 net))
+        return found
+
+
+def standard_cells(layout, spares):
+    """Standard cells that the spares serve: all but the spares, taps, fillers and decaps."""
+    cells = []
+    for name, comp in layout.design["components"].items():
+        kind = layout.master(name)["class"]
+        if kind.startswith("BLOCK"):
+            continue
+        if not kind.startswith("CORE"):
+            raise CheckError("%s is a %s of class '%s', neither a standard cell nor a block" % (
+                name, comp["master"], kind))
+        if name not in spares.names and not UNCOUNTED.match(comp["master"]):
+            cells.append(name)
+    return cells
+
+
+def clock_root(layout, netlist, net):
+    """Port at the root of a clock net, back through buffers, inverters and clock gates."""
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        inst, pin = netlist.driver.get(net, (None, None))
+        if inst == "PIN":
+            return pin
+        if inst is None or not CLOCK_CELL.match(layout.master_name(inst)):
+            return None
+        inputs = [p for p, s in layout.master(inst)["pins"].items()
+                  if s["direction"] == "INPUT" and s["use"] not in ("POWER", "GROUND")]
+        pin = "CLK" if "CLK" in inputs else inputs[0] if len(inputs) == 1 else None
+        net = layout.net_of.get((inst, pin))
+    return None
+
+
+def spare_keepout_zones(layout, settings, keepouts):
+    """Boxes that no spare may touch, each with its description: hardened blocks and macros, their halos, the
+    hold bands, the notch and the level's own keep-outs."""
+    halo = number(settings, "macro_halo")
+    band = number(settings, "hold_band")
+    blocks = sorted(n for n in layout.boxes if layout.is_block(n))
+    zones = [("inside %s" % n, layout.boxes[n]) for n in blocks]
+    for name in blocks:
+        box = layout.boxes[name]
+        zones.append(("in the halo of %s" % name, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
+    bands = [(m, hold_band_box(layout, m, halo, band)) for m in register_files(layout)]
+    zones += [("in the hold band of %s" % m, box) for m, box in bands if box]
+    if len(layout.design["die"]) != 4:
+        left, right, floor = notch_of(layout.design["die"])
+        zones.append(("in the notch", (left, floor, right, layout.die_box[3])))
+    zones += [("in keep-out %s" % name, box) for name, box in keepouts]
+    return zones, len(blocks), sum(1 for _, box in bands if box)
+
+
+def nearest_clusters(points, boxes):
+    """Squared distance from each point to the nearest point of its nearest and second nearest cluster box, with
+    the nearest's key."""
+    found = []
+    for x, y in points:
+        first = second = (math.inf, None)
+        for key, (x0, y0, x1, y1) in boxes:
+            distance = max(x0 - x, 0, x - x1) ** 2 + max(y0 - y, 0, y - y1) ** 2
+            if distance < first[0]:
+                first, second = (distance, key), first
+            elif distance < second[0]:
+                second = (distance, key)
+        found.append((first[0], first[1], second[0]))
+    return found
+
+
+def check_spares(report, layout, netlist, settings):
+    """Spare clusters: whole, tied off and unused, their share of the cells, their reach and their keep-outs.
+    Whatever stops the checks fails every one not yet reported."""
+    done = set()
+
+    def item(name, ok, detail):
+        done.add(name)
+        report.check(name, ok, detail)
+
+    try:
+        spares = Spares(layout)
+        numbers = spares.numbers()
+        whole = spares.whole()
+        count = len(spares.names)
+
+        # Clusters
+        faults = ["c%s %s" % (n, ", ".join(spares.faults(n))) for n in numbers if n not in whole]
+        faults += ["%s fits no role" % name for name in spares.strays]
+        if not count:
+            item("spares:clusters", False, "no spare cells in the layout")
+        else:
+            item("spares:clusters", not faults, "%d of %d clusters whole, %d spare cells%s" % (
+                len(whole), len(numbers), count, (": " + "; ".join(faults[:3]) + (
+                    "; %d more" % (len(faults) - 3) if len(faults) > 3 else "")) if faults else ""))
+
+        # Ties, clocks and use
+        faults = []
+        flops = 0
+        for cluster in numbers:
+            members = spares.clusters[cluster]
+            for role, name in sorted(members.items()):
+                master = layout.master(name)
+                for pin, spec in sorted(master["pins"].items()):
+                    if spec["use"] in ("POWER", "GROUND"):
+                        continue
+                    net = layout.net_of.get((name, pin))
+                    if role in SPARE_TIES and spec["direction"] == "OUTPUT":
+                        want = "spare_c%s_%s" % (cluster, SPARE_TIES[role])
+                        if net != want:
+                            faults.append("%s %s is on %s, not %s" % (name, pin, net or "no net", want))
+                    elif spec["direction"] == "INPUT" and net is None:
+                        faults.append("%s %s is open" % (name, pin))
+                    elif spec["direction"] == "INPUT" and pin == "CLK" and role.startswith("dff"):
+                        flops += 1
+                        root = clock_root(layout, netlist, net)
+                        if root != CLOCK_PORT:
+                            faults.append("%s CLK is on %s, which %s" % (name, net, "comes from port %s" % root
+                                                                         if root else "is no clock tree net"))
+                faults += ["%s is used, %s" % (name, use) for use in spares.uses(cluster, role)]
+        if not count:
+            item("spares:ties", False, "no spare cells to check")
+        else:
+            item("spares:ties", not faults, "%d cells%s" % (count, (", %d fault%s: %s" % (
+                len(faults), "" if len(faults) == 1 else "s", "; ".join(faults[:3]))) if faults else
+                ", every input on its cluster's tie nets, no output loaded, %d flops clocked from %s" % (
+                    flops, CLOCK_PORT)))
+
+        (low, high), reach, keepouts = spare_settings(settings)
+
+        # Share of the other standard cells
+        others = standard_cells(layout, spares)
+        share = 100.0 * count / len(others) if others else math.inf
+        item("spares:count", count and low <= share <= high,
+             "%d spare cells, %.2f%% of %d other standard cells, limits %.1f%% to %.1f%%" % (
+                 count, share, len(others), low, high))
+
+        # Reach of the whole clusters
+        centres = [(n, spares.box(n)) for n in whole]
+        placed = [n for n in others if n in layout.boxes]
+        unplaced = len(others) - len(placed)
+        points = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in (layout.boxes[n] for n in placed)]
+        nearest = nearest_clusters(points, centres)
+        beyond = [i for i, (distance, _, _) in enumerate(nearest) if distance > reach ** 2]
+        if not placed:
+            item("spares:reach", False, "no placed standard cells to reach")
+        elif not centres:
+            item("spares:reach", False, "no whole cluster, so all %d cells are beyond reach" % len(placed))
+        else:
+            index = max(range(len(nearest)), key=lambda i: nearest[i][0])
+            item("spares:reach", not beyond and not unplaced,
+                 "%d of %d cells beyond %.1f um of the %d whole clusters%s, worst %.2f um from %s (%.2f %.2f) to "
+                 "c%s" % (len(beyond), len(placed), reach, len(centres),
+                          ", %d cells unplaced" % unplaced if unplaced else "", math.sqrt(nearest[index][0]),
+                          placed[index], points[index][0], points[index][1], nearest[index][1]))
+
+        # Keep-outs
+        zones, blocks, bands = spare_keepout_zones(layout, settings, keepouts)
+        hits = []
+        for name in sorted(spares.names):
+            box = layout.boxes.get(name)
+            if box is None:
+                hits.append("%s is unplaced" % name)
+                continue
+            die = layout.die_box
+            if box[0] < die[0] - 0.001 or box[1] < die[1] - 0.001 or box[2] > die[2] + 0.001 or \
+                    box[3] > die[3] + 0.001:
+                hits.append("%s is outside the die" % name)
+                continue
+            for label, zone in zones:
+                if overlap(box, zone, -0.001):
+                    hits.append("%s is %s" % (name, label))
+                    break
+        described = "%d blocks and macros with their %.2f um halos, %d hold bands%s, keep-outs %s" % (
+            blocks, number(settings, "macro_halo"), bands, ", the notch" if len(layout.design["die"]) != 4 else "",
+            ", ".join(name for name, _ in keepouts) or "none")
+        if not count:
+            item("spares:keepouts", False, "no spare cells to check against %s" % described)
+        else:
+            item("spares:keepouts", not hits, "%d of %d spare cells in a keep-out%s; %s" % (
+                len(hits), count, (" (%s)" % "; ".join(hits[:3])) if hits else "", described))
+    except (CheckError, KeyError, ValueError, AttributeError, IndexError, TypeError) as error:
+        for name in SPARE_CHECKS:
+            if name not in done:
+                report.check(name, False, "not checked, %s: %s" % (type(error).__name__, error))
+
+
 # Footprint against a released layout (--compare): outline, signal pins, macros and blocks, routing layers
 
 FOOTPRINT_CHECKS = ["footprint:outline", "footprint:pins", "footprint:macros", "footprint:layers"]
@@ -1298,7 +1668,11 @@ def coords(footprint, comp):
 
 # Faults for the negative test, each a textual change of a good DEF
 
-def break_def(text, fault, layout):
+def break_def(text, fault, layout, settings):
+    if fault == "spare-cluster":
+        return remove_spare_clusters(text, stranding_clusters(layout, settings))
+    if fault == "spare-keepout":
+        return spare_into_keepout(text, layout, settings)
     if fault == "macro-orientation":
         return re.sub(r"(fakeregfile_128x64 \+ (?:SOURCE \w+ \+ )?\w+ \(\s*-?\d+\s+-?\d+\s*\)\s+)FN", r"\1N", text, 1)
     if fault == "pin-side":
@@ -1364,21 +1738,175 @@ def break_def(text, fault, layout):
     raise CheckError("no fault %s" % fault)
 
 
+def stranding_clusters(layout, settings):
+    """Whole clusters whose removal leaves some cell beyond reach: the single cluster that strands the most
+    cells, or where no single one strands any, clusters taken out one at a time, each the one that leaves the
+    worst distance, until a cell is stranded."""
+    _, reach, _ = spare_settings(settings)
+    spares = Spares(layout)
+    kept = {n: spares.box(n) for n in spares.whole()}
+    if not kept:
+        raise CheckError("no whole spare cluster to take out")
+    points = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in (layout.boxes[n] for n in standard_cells(layout, spares)
+                                                              if n in layout.boxes)]
+    if not points:
+        raise CheckError("no standard cells for the spares to reach")
+    taken = []
+    while kept:
+        nearest = nearest_clusters(points, sorted(kept.items()))
+        stranded = defaultdict(int)
+        worst_without = defaultdict(float)
+        worst_kept = defaultdict(float)
+        for first, key, second in nearest:
+            if first <= reach ** 2 < second:
+                stranded[key] += 1
+            worst_without[key] = max(worst_without[key], second)
+            for other in kept:
+                if other != key:
+                    worst_kept[other] = max(worst_kept[other], first)
+        if stranded:
+            cluster = max(sorted(stranded), key=lambda n: stranded[n])
+            taken.append(cluster)
+            print("check_floorplan: taking out cluster%s %s leaves %d cells beyond %.1f um" % (
+                "s" if len(taken) > 1 else "", ", ".join(taken), stranded[cluster], reach), flush=True)
+            return taken
+        if not taken:
+            print("check_floorplan: no single cluster leaves a cell beyond %.1f um, so clusters are taken out "
+                  "until one does" % reach, flush=True)
+        cluster = max(sorted(kept), key=lambda n: max(worst_without[n], worst_kept[n]))
+        taken.append(cluster)
+        del kept[cluster]
+    raise CheckError("taking out every cluster left no cell beyond reach")
+
+
+def statement_pieces(text, section):
+    """Head, statements ending in ';', and tail of a DEF section, for editing."""
+    match = re.search(r"^(%s\s+)(\d+)(\s*;)(.*?)(^END %s\b)" % (section, section), text, re.M | re.S)
+    if not match:
+        raise CheckError("no %s section" % section)
+    pieces = re.findall(r"[^;]*;|[^;]+$", match.group(4), re.S)
+    return match, pieces
+
+
+def rebuild_section(text, match, pieces, count):
+    return text[:match.start()] + match.group(1) + str(count) + match.group(3) + "".join(pieces) + \
+        text[match.start(5):]
+
+
+def remove_spare_clusters(text, numbers):
+    """The DEF without the cells of these clusters, their tie nets and their pins on other nets."""
+    prefix = re.compile(r"^spare_c(?:%s)_" % "|".join(map(re.escape, numbers)))
+    match, pieces = statement_pieces(text, "COMPONENTS")
+    kept = [p for p in pieces if not (p.split()[:1] == ["-"] and prefix.match(p.split()[1]))]
+    removed = len(pieces) - len(kept)
+    text = rebuild_section(text, match, kept, int(match.group(2)) - removed)
+
+    match, pieces = statement_pieces(text, "NETS")
+    kept = []
+    pin = re.compile(r"\(\s*spare_c(?:%s)_\w+\s+\S+\s*\)" % "|".join(map(re.escape, numbers)))
+    for piece in pieces:
+        words = piece.split()
+        if words[:1] == ["-"] and prefix.match(words[1]):
+            continue
+        edited = pin.sub("", piece)
+        if edited != piece and not re.search(r"\(\s*\S+\s+\S+\s*\)", edited.split("+")[0]):
+            continue
+        kept.append(edited)
+    text = rebuild_section(text, match, kept, int(match.group(2)) - (len(pieces) - len(kept)))
+    print("check_floorplan: took out %d cells of cluster%s %s" % (removed, "s" if len(numbers) > 1 else "",
+                                                                 ", ".join(numbers)), flush=True)
+    return text
+
+
+def spare_into_keepout(text, layout, settings):
+    """The DEF with one inverter moved into the first keep-out of the settings, or into the first block's west halo
+    where the settings name none. The inverter is that of the whole cluster nearest the keep-out, and it goes to
+    the keep-out's nearest point, so that its cluster's box grows as little as it can."""
+    _, _, keepouts = spare_settings(settings)
+    spares = Spares(layout)
+    whole = spares.whole()
+    if not whole:
+        raise CheckError("no whole spare cluster")
+    if keepouts:
+        label, zone = keepouts[0]
+    else:
+        blocks = sorted(n for n in layout.boxes if layout.is_block(n))
+        if not blocks:
+            raise CheckError("no keep-out in the settings and no block")
+        box = layout.boxes[blocks[0]]
+        label, zone = "the halo of %s" % blocks[0], (box[0] - number(settings, "macro_halo"), box[1], box[0], box[3])
+    clamp = lambda x, y: (min(max(x, zone[0]), zone[2]), min(max(y, zone[1]), zone[3]))
+    cluster = min(whole, key=lambda n: math.dist(spares.centre(n), clamp(*spares.centre(n))))
+    name = spares.clusters[cluster]["inv1"]
+    width, height = layout.master(name)["size"]
+    # Keep clear of the edges by a halo where the keep-out is large enough, so that it alone is hit
+    inset_x = max(0.0, min(number(settings, "macro_halo") + 0.1, (zone[2] - zone[0] - width) / 2))
+    inset_y = max(0.0, min(number(settings, "macro_halo") + 0.1, (zone[3] - zone[1] - height) / 2))
+    x, y = spares.centre(cluster)
+    x = min(max(x, zone[0] + inset_x + width / 2), zone[2] - inset_x - width / 2)
+    y = min(max(y, zone[1] + inset_y + height / 2), zone[3] - inset_y - height / 2)
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    site = re.search(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M)
+    if not layout.design["rows"] or not site:
+        raise CheckError("the DEF has no rows")
+
+    # Snap to the site and row grid, which need not have rows inside the keep-out
+    origin_x, origin_y = layout.design["rows"][0][:2]
+    step, pitch = int(site.group(1)), round(height * units)
+    new_x = round(origin_x * units) + round(((x - width / 2) - origin_x) * units / step) * step
+    new_y = round(origin_y * units) + round(((y - height / 2) - origin_y) * units / pitch) * pitch
+    moved = (new_x / units, new_y / units, new_x / units + width, new_y / units + height)
+    if not overlap(moved, zone, -0.001):
+        raise CheckError("%s at %.3f %.3f does not land in %s" % (name, moved[0], moved[1], label))
+    pattern = re.compile(r"(^\s*- %s \S+ [^;]*?\+ (?:FIXED|PLACED) \()\s*-?\d+\s+-?\d+\s*\)" % re.escape(name), re.M)
+    if not pattern.search(text):
+        raise CheckError("no placed statement of %s" % name)
+    print("check_floorplan: moving %s of cluster %s to %.3f %.3f, in %s" % (name, cluster, moved[0], moved[1],
+                                                                          label), flush=True)
+    return pattern.sub(lambda m: "%s %d %d )" % (m.group(1), new_x, new_y), text, 1)
+
+
+# Faults of the spare cells, each with the check that must catch it
+SPARE_FAULTS = {"spare-cluster": "spares:reach", "spare-keepout": "spares:keepouts"}
+
 # Faults of the footprint against the released layout (--compare), each with the check that must catch it
 FOOTPRINT_FAULTS = {"footprint-macro": "footprint:macros", "footprint-pin": "footprint:pins"}
 
 FAULTS = {"kanoite_plane": ["macro-orientation", "pin-side", "pin-layer", "halo", "chain-break", "utilization",
-                            "supply-layer", "band-end"],
-          "kanoite_spr": ["sync-chain-end", "pin-side", "chain-break", "tracks", "notch", "notch-width", "sliver"]}
+                            "supply-layer", "band-end"] + sorted(SPARE_FAULTS),
+          "kanoite_spr": ["sync-chain-end", "pin-side", "chain-break", "tracks", "notch", "notch-width", "sliver"] +
+          sorted(SPARE_FAULTS)}
 
 
-def run_checks(level, def_file, settings_path, block_lef, compare=None, skip=()):
+def level_checks(report, level, layout, netlist, settings, lefs):
+    check_placed(report, layout)
+    check_utilization(report, layout, level, settings)
+    check_thresholds(report, layout)
+    check_halos(report, layout, settings)
+    if level == "kanoite_plane":
+        check_plane_macros(report, layout, settings)
+        check_plane_pins(report, layout, settings)
+        check_port_buffers(report, layout)
+        pairs = [("scan_in[%d]" % c, "scan_out[%d]" % c) for c in range(int(number(settings, "scan_chains")))]
+        check_chains(report, layout, netlist, pairs, len(pairs), "plane")
+    else:
+        check_top(report, layout, netlist, settings, lefs[settings["plane_master"]])
+        check_port_buffers(report, layout, number(settings, "side_band"))
+        pairs = [("scan_in[%d]" % c, "scan_out[%d]" % c) for c in range(16, 20)]
+        check_chains(report, layout, netlist, pairs, 4, "spine")
+    check_scan_enable(report, layout, netlist, settings["scan_enable"])
+    check_layers(report, layout, level, settings)
+
+
+def run_checks(level, def_file, settings_path, block_lef, compare=None, skip=(), only=None):
     report = Report(skip)
     lefs = None
     lef_paths = [os.path.join(LEF_DIR, name) for name in CELL_LEFS] + ([block_lef] if block_lef else [])
     try:
         print("check_floorplan: %s from %s and %s" % (level, def_file, settings_path), flush=True)
         settings = read_settings(settings_path)
+        if level == "kanoite_spr" and not block_lef:
+            raise CheckError("the top needs --block-lef")
         for path in lef_paths:
             if not os.path.exists(path):
                 raise CheckError("missing LEF %s" % path)
@@ -1391,25 +1919,9 @@ def run_checks(level, def_file, settings_path, block_lef, compare=None, skip=())
         print("check_floorplan: read %d components, %d pins, %d nets" % (
             len(design["components"]), len(design["pins"]), len(design["nets"])), flush=True)
 
-        check_placed(report, layout)
-        check_utilization(report, layout, level, settings)
-        check_thresholds(report, layout)
-        check_halos(report, layout, settings)
-        if level == "kanoite_plane":
-            check_plane_macros(report, layout, settings)
-            check_plane_pins(report, layout, settings)
-            check_port_buffers(report, layout)
-            pairs = [("scan_in[%d]" % c, "scan_out[%d]" % c) for c in range(int(number(settings, "scan_chains")))]
-            check_chains(report, layout, netlist, pairs, len(pairs), "plane")
-        else:
-            if not block_lef:
-                raise CheckError("the top needs --block-lef")
-            check_top(report, layout, netlist, settings, lefs[settings["plane_master"]])
-            check_port_buffers(report, layout, number(settings, "side_band"))
-            pairs = [("scan_in[%d]" % c, "scan_out[%d]" % c) for c in range(16, 20)]
-            check_chains(report, layout, netlist, pairs, 4, "spine")
-        check_scan_enable(report, layout, netlist, settings["scan_enable"])
-        check_layers(report, layout, level, settings)
+        if only != "spares":
+            level_checks(report, level, layout, netlist, settings, lefs)
+        check_spares(report, layout, netlist, settings)
     except (CheckError, OSError, KeyError, ValueError, AttributeError, IndexError, TypeError) as error:
         report.check("check:ran", False, "%s: %s" % (type(error).__name__, error))
     if compare:
@@ -1427,19 +1939,32 @@ def run_checks(level, def_file, settings_path, block_lef, compare=None, skip=())
     return verdict, report.results
 
 
-def negative(level, def_file, settings_path, block_lef, folder, compare=None, skip=()):
+def negative(level, def_file, settings_path, block_lef, folder, compare=None, skip=(), only=None):
     """Each fault must fail a check that the good design passes. Against a released layout (compare), the faults
-    are those of the footprint, and each must fail the footprint check named for it."""
+    are those of the footprint, and each must fail the footprint check named for it. A spare cell fault must
+    fail the spare check named for it."""
     os.makedirs(folder, exist_ok=True)
     print("check_floorplan: negative test of %s, first on the good design" % level, flush=True)
-    _, good = run_checks(level, def_file, settings_path, block_lef, compare, skip)
+    verdict, good = run_checks(level, def_file, settings_path, block_lef, compare, skip, only)
+    print("check_floorplan: the good design gives %s" % verdict, flush=True)
     text = open(def_file).read()
     lef_paths = [os.path.join(LEF_DIR, name) for name in CELL_LEFS] + ([block_lef] if block_lef else [])
     layout = Layout(read_def(def_file), read_lef(lef_paths))
+    try:
+        settings = read_settings(settings_path)
+    except (CheckError, OSError) as error:
+        print("check_floorplan: settings unread, %s" % error, flush=True)
+        settings = {}
     missed = []
-    faults = sorted(FOOTPRINT_FAULTS) if compare else FAULTS[level]
+    faults = sorted(FOOTPRINT_FAULTS) if compare else sorted(SPARE_FAULTS) if only == "spares" else FAULTS[level]
+    expected_checks = FOOTPRINT_FAULTS if compare else SPARE_FAULTS
     for fault in faults:
-        broken = break_def(text, fault, layout)
+        try:
+            broken = break_def(text, fault, layout, settings)
+        except (CheckError, KeyError, ValueError) as error:
+            print("check_floorplan: fault %s not made, %s: %s" % (fault, type(error).__name__, error), flush=True)
+            missed.append(fault)
+            continue
         if broken == text:
             print("check_floorplan: fault %s changed nothing" % fault)
             missed.append(fault)
@@ -1447,16 +1972,17 @@ def negative(level, def_file, settings_path, block_lef, folder, compare=None, sk
         path = os.path.join(folder, "%s.def" % fault)
         open(path, "w").write(broken)
         print("check_floorplan: fault %s in %s" % (fault, path), flush=True)
-        _, results = run_checks(level, path, settings_path, block_lef, compare, skip)
+        _, results = run_checks(level, path, settings_path, block_lef, compare, skip, only)
         caught = [name for name, ok in results.items() if not ok and good.get(name)]
-        if compare:
-            expected = FOOTPRINT_FAULTS[fault]
+        expected = expected_checks.get(fault)
+        if expected:
             if expected in caught:
                 print("check_floorplan: fault %s caught by %s%s" % (fault, expected, (" (and %s)" % ", ".join(
                     n for n in caught if n != expected)) if len(caught) > 1 else ""), flush=True)
             else:
-                print("check_floorplan: fault %s NOT caught by %s%s" % (fault, expected, (" (only by %s)" % ", ".join(
-                    caught)) if caught else ""), flush=True)
+                print("check_floorplan: fault %s NOT caught by %s%s%s" % (
+                    fault, expected, " (only by %s)" % ", ".join(caught) if caught else "",
+                    ", which the good design fails too" if not good.get(expected) else ""), flush=True)
                 missed.append(fault)
             continue
         if caught:
@@ -1479,6 +2005,8 @@ def main():
     parser.add_argument("--compare", metavar="DEF", help="released layout of the same level and stage: adds the "
                         "footprint checks (outline, signal pins, macros and blocks, routing layers), and with "
                         "--negative breaks the footprint instead")
+    parser.add_argument("--only", choices=["spares"], help="run only this group of checks, which suits any "
+                        "placed or routed DEF of the level (e.g. the final, ECO or grade layouts)")
     parser.add_argument("--skip", metavar="CHECK", action="append", default=[],
                         help="report this check as SKIP and leave it out of the verdict (e.g. utilization:plane "
                              "on a final DEF, whose fillers count as cells); a name that no check bears fails")
@@ -1486,8 +2014,9 @@ def main():
     settings_path = args.settings or os.path.join(ROOT, "flow", args.level, "settings.tcl")
     if args.negative:
         return negative(args.level, args.def_file, settings_path, args.block_lef, args.negative, args.compare,
-                        args.skip)
-    verdict, _ = run_checks(args.level, args.def_file, settings_path, args.block_lef, args.compare, args.skip)
+                        args.skip, args.only)
+    verdict, _ = run_checks(args.level, args.def_file, settings_path, args.block_lef, args.compare, args.skip,
+                            args.only)
     return 0 if verdict == "PASS" else 1
 
 

@@ -221,11 +221,13 @@ proc hang_file_clocks {waiting} {
 
 # Choose each file buffer's tap among the tree's nets, and its size
 # The nets whose driver arrives up to the window below the target are tried, nearest first, with each size of
-# buffer, and the pair whose file then reads the arrival nearest the target is kept. A buffer that is held in
-# place goes back to the placer, since a new size may no longer fit its site.
+# buffer, and the pair whose file then reads the offset from the registers' mean nearest the plan is kept. A tap
+# on a net high in the tree loads it and moves the mean too, so the mean is read again with each try. A buffer
+# that is held in place goes back to the placer, since a new size may no longer fit its site.
 proc choose_file_taps {buffers target tolerance} {
     set block [ord::get_db_block]
     set taps [tree_taps]
+    set offset [expr {[register_mean_arrival] - $target}]
     set masters [lmap name $::file_clock_buffers { [ord::get_db] findMaster $name }]
     foreach pair $buffers {
         lassign $pair buffer inst
@@ -249,7 +251,7 @@ proc choose_file_taps {buffers target tolerance} {
             foreach master $masters {
                 $buffer swapMaster $master
                 estimate_parasitics -placement
-                set gap [expr {abs([file_arrival $inst] - $target)}]
+                set gap [expr {abs([register_mean_arrival] - [file_arrival $inst] - $offset)}]
                 if {$best eq "" || $gap < [lindex $best 2]} { set best [list [lindex $candidate 0] $master $gap] }
                 if {$gap <= $tolerance / 4.0} break
             }

@@ -38,9 +38,13 @@ repair_hold $hold_margin
 if {[retap_moved_branches]} { repair_hold $hold_margin }
 detailed_placement
 estimate_parasitics -placement
-if {[retap_moved_branches]} {
+# Legalizing moves the tree's cells a little, so the files are checked and tapped again up to three times
+set rounds 0
+while {$rounds < 3 && [retap_moved_branches]} {
     repair_hold $hold_margin
     detailed_placement
+    estimate_parasitics -placement
+    incr rounds
 }
 if {$file_clock_plan} { hold_file_clock_cells PLACED $file_buffers }
 check_placement -verbose -report_file_name [stage_reports cts]/placement.rpt

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] flow.tcl]
 source [file join $flow_dir common scan.tcl]
-open_stage globalplace
+open_stage spares
 
 # Chains of this level's own flops
 stitch_chains [scan_flops $scan_exclude] $scan_chain_ports $scan_ports_side [stage_reports scanstitch]/chains.rpt

@@ -112,11 +112,32 @@ set scan_exclude {}
 
 # Register file clock
 # The files are clocked ahead of the registers by an offset that the clock tree stage derives at FF. Each
-# file gets a buffer beside its clock pins, tapped from the register tree ahead of the clock gates.
+# file gets a buffer beside its clock pins, tapped from the register tree ahead of the clock gates. In the first
+# layouts with spares the twelve nearest nets all arrived too late for some files, which ended 5 to 10 ps off
+# the plan, so 16 nets up to 80 ps ahead of the target are tried, with weaker and LVT sizes for finer steps.
 set file_clock_plan 1
 set file_clock_pins {wclk rclk}
-set file_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set file_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set file_offset_tolerance 5.0
-set file_tap_window 50.0
-set file_tap_tries 12
+set file_tap_window 80.0
+set file_tap_tries 16
 set file_trunk_buffer BUFx24_ASAP7_75t_SL
+
+# Spare cells
+# Clusters reach every cell within 20 um of their nearest edge, planned at 19 um to leave room for
+# legalization, and at 17 um over the register decode, credit and count control. The plane's 2% cap allows 15
+# clusters, and 15 is about what its macros leave room for at 19 um. Repair, tree and hold cells take the plane
+# from 9,840 cells placed to 11,800 routed in release 1.3, so the share is planned on 1.2 times the placed
+# cells. The link-weight ECO's room beside the count write-back logic, where release 1.3's ECO placed its
+# cells, stays clear of them.
+set spare_share {1.0 2.0}
+set spare_growth 1.2
+set spare_reach 20.0
+set spare_reach_data 19.0
+set spare_reach_control 17.0
+set spare_control {u_config.* access_* lookup_* grant_* credit* g_link*.u_link.credits* g_link*.u_link.cells*
+    g_link*.u_link.head* g_link*.u_link.tail* u_count.access_* u_count.read_* u_count.walk* u_count.fill*
+    u_count.entry_dest*}
+set spare_keepouts {eco_room {67.0 30.0 86.0 46.0}}

@@ -184,3 +184,18 @@ set line_clock_buffer BUFx16f_ASAP7_75t_SL
 set line_stage_pins {u_spine.u_delay_line.gen_stage*held*/CLK}
 set line_stage_pattern {gen_stage\[(\d+)\]\.held\[(\d+)\]}
 set line_skew_bound 8.0
+
+# Spare cells
+# Clusters reach every cell within 20 um of their nearest edge, planned at 19 um to leave room for
+# legalization, and at 15 um over the configuration unit and the rank unit's control and credits. The
+# channels between stacked plane copies take none. Repair, tree and hold cells take the top from 28,800 cells
+# placed to 37,700 routed in release 1.3, so the share is planned on 1.31 times the placed cells.
+set spare_share {1.0 2.0}
+set spare_growth 1.31
+set spare_reach 20.0
+set spare_reach_data 19.0
+set spare_reach_control 15.0
+set spare_control {u_spine.u_config.* u_spine.u_rank.stage_* u_spine.u_rank.hold_count* u_spine.u_rank.skid_head*
+    u_spine.u_rank.source_select* u_spine.u_rank.sel_link* u_spine.u_rank.last_link* u_spine.u_rank.entering*
+    u_spine.u_queue_credit.*}
+set spare_keepouts {channel_west {4.0 92.0 101.2 100.0} channel_east {157.2 92.0 254.4 100.0}}
