@@ -114,15 +114,15 @@ set scan_exclude {}
 # The files are clocked ahead of the registers by an offset that the clock tree stage derives at FF. Each
 # file gets a buffer beside its clock pins, tapped from the register tree ahead of the clock gates. In the first
 # layouts with spares the twelve nearest nets all arrived too late for some files, which ended 5 to 10 ps off
-# the plan, so 16 nets up to 80 ps ahead of the target are tried, with weaker and LVT sizes for finer steps.
+# the plan, so 24 nets up to 80 ps ahead of the target are tried, with LVT sizes for finer steps. Weaker sizes
+# stretch the file's branch and its OCV, and so the offset, by 6 ps.
 set file_clock_plan 1
 set file_clock_pins {wclk rclk}
 set file_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-    BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+    BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set file_offset_tolerance 5.0
 set file_tap_window 80.0
-set file_tap_tries 16
+set file_tap_tries 24
 set file_trunk_buffer BUFx24_ASAP7_75t_SL
 
 # Spare cells
