@@ -24,9 +24,10 @@ include scripts/footprint.mk
 include eco/fix.mk
 include scripts/c2o.mk
 include scripts/spares.mk
+include eco/metal.mk
 
-.PHONY: help ci check-lock check-function check-early check-early-eco check-slvt check-eco-weights signoff signoff-plane \
-    signoff-top own-checks eco-checks signoff-eco
+.PHONY: help ci check-lock check-function check-early check-early-eco check-early-metal check-slvt check-eco-weights \
+    signoff signoff-plane signoff-top own-checks eco-checks signoff-eco
 
 help:
 	@echo "make ci              checks that run on every landing"
@@ -34,10 +35,10 @@ help:
 	@echo "make model           protocol model checks (outside CI)"
 	@echo "make place-plane     plane from synthesis through detailed placement"
 	@echo "make place-top       top level through detailed placement"
-	@echo "make signoff         every level to GDS, the sign-off command and the own checks, then the ECO build and the"
-	@echo "                     1.2 GHz grade (outside CI)"
+	@echo "make signoff         every level to GDS, the sign-off command and the own checks, then the ECO build, the"
+	@echo "                     1.2 GHz grade and the metal-only fix on the ECO build's top (outside CI)"
 	@echo "make handoff         hand-off views of the frozen build (make handoff-eco for the ECO build, make handoff-grade"
-	@echo "                     for the 1.2 GHz grade)"
+	@echo "                     for the 1.2 GHz grade, make handoff-metal for the metal-only fix)"
 	@echo "make clock-report    hold cells, clock groups, power and the paths around the files and the delay line"
 
 # Lock, design, bench and mutation checks of the sign-off command
@@ -68,8 +69,30 @@ check-slvt: synth-plane synth-top
 check-eco-weights:
 	$(MAKE) -f eco/cases.mk eco-weights
 
-ci: check-lock check-function check-convergence ci-flow-plane equiv-plane check-early check-early-eco check-slvt \
-    check-eco-weights check-early-grade
+# Early check of the metal-only fix's level on the fixed RTL synthesized, against the placed plane's views
+check-early-metal: views-plane $(METAL_TOP)/synth/kanoite_spr.v
+	$(SIGNOFF) run signoff/kanoite_spr_metal.toml -j $(SIGNOFF_THREADS) -D plane_views=$(PLANE_VIEWS) \
+	    --early $(METAL_TOP)/synth/kanoite_spr.v --out build/signoff/early_kanoite_spr_metal
+
+# CI runs in two phases, each of independent groups side by side that share no build folder: the sign-off
+# command's function checks, the patched trees with the model and weight runs, and the plane's flow with the
+# checks that read it; then the early checks of the ECO, grade and metal levels, which read the trees and the
+# placed plane's views.
+CI_JOBS ?= 3
+
+.PHONY: ci-function ci-trees ci-plane ci-early
+ci-function:
+	$(MAKE) --no-print-directory check-lock check-function
+
+ci-trees:
+	$(MAKE) --no-print-directory check-convergence check-eco-weights fix-tree
+
+ci-plane:
+	$(MAKE) --no-print-directory ci-flow-plane equiv-plane check-early check-slvt
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-function ci-trees ci-plane
+	$(MAKE) --no-print-directory -j $(CI_JOBS) check-early-eco check-early-grade check-early-metal
 	@echo "ci: PASS"
 
 # Sign-off of every level from a clean build, then the project's own checks
@@ -93,7 +116,7 @@ signoff-eco: signoff-eco-top eco-checks
 # The 1.2 GHz grade follows the ECO build, whose patched sources it builds again at 833.3 ps.
 # The line-rate convergence stream comes last: two links cannot drain one cell a cycle, so its gap stays
 # (design review T1, listed in signoff/pending)
-signoff: signoff-top own-checks signoff-eco signoff-grade
+signoff: signoff-top own-checks signoff-eco signoff-grade signoff-metal metal-checks
 	$(MAKE) check-convergence-line-rate
 
 # Small picture of the routed top for the README
@@ -132,19 +155,20 @@ $(eval $(call sdc_rules,kanoite_plane,$(ECO_HANDOFF_PLANE),$(ECO_HANDOFF_PLANE)/
 $(eval $(call sdc_rules,kanoite_spr,$(ECO_HANDOFF_TOP),$(ECO_HANDOFF_TOP)/views,$(ECO_HANDOFF_PLANE)/views_route))
 endif
 
-# Collect one set: folder, plane files, top files, flat timing folder, records
+# Collect one set: folder, plane files, top files, flat timing folder, records, spare-cell reports
 # Every input is looked for before the folder is cleared, so that a missing one is named and no partial set is left.
 define collect_handoff
 	@missing=0; \
-	for file in $(2) $(3) $(4)/summary.txt $(4)/clock.txt $(5) $(HANDOFF_DOCS); do \
+	for file in $(2) $(3) $(4)/summary.txt $(4)/clock.txt $(5) $(6) $(HANDOFF_DOCS); do \
 	    test -s $$file || { echo "handoff: missing $$file"; missing=$$((missing + 1)); }; \
 	done; \
 	test $$missing = 0 || { echo "handoff: FAIL, $$missing files missing"; exit 1; }
-	@rm -rf $(1) && mkdir -p $(1)/kanoite_plane $(1)/kanoite_spr $(1)/flat $(1)/runs $(1)/doc
+	@rm -rf $(1) && mkdir -p $(1)/kanoite_plane $(1)/kanoite_spr $(1)/flat $(1)/runs $(1)/doc $(1)/spares
 	@cp $(2) $(1)/kanoite_plane/
 	@cp $(3) $(1)/kanoite_spr/
 	@cp $(4)/summary.txt $(4)/clock.txt $(1)/flat/
 	@cp $(5) $(1)/runs/
+	@cp $(6) $(1)/spares/
 	@cp $(HANDOFF_DOCS) $(1)/doc/
 	@$(PYTHON) scripts/budgets.py $(filter %.sdc,$(2)) -o $(1)/kanoite_plane/kanoite_plane_budgets.txt
 	@$(PYTHON) scripts/budgets.py $(filter %.sdc,$(3)) -o $(1)/kanoite_spr/kanoite_spr_budgets.txt
@@ -152,14 +176,25 @@ define collect_handoff
 	@echo "handoff: $$(find $(1) -type f | wc -l) files in $(1)"
 endef
 
+# The spare-cell reports of each set: cluster, place and cells, with what a fix has used
 .PHONY: handoff handoff-eco
-handoff: $(PLANE_HANDOFF) $(TOP_HANDOFF)
-	$(call collect_handoff,$(HANDOFF),$(PLANE_HANDOFF),$(TOP_HANDOFF),$(FLAT_DIR),$(HANDOFF_RECORDS) $(wildcard runs/eco.rst))
+handoff: $(PLANE_HANDOFF) $(TOP_HANDOFF) spare-reports
+	$(call collect_handoff,$(HANDOFF),$(PLANE_HANDOFF),$(TOP_HANDOFF),$(FLAT_DIR),$(HANDOFF_RECORDS) $(wildcard runs/eco.rst),$(addprefix $(SPARES_OUT)/,kanoite_plane.txt kanoite_spr.txt))
 
 ifneq ($(and $(ECO_HANDOFF_PLANE),$(ECO_HANDOFF_TOP)),)
-handoff-eco: $(ECO_PLANE_HANDOFF) $(ECO_TOP_HANDOFF)
-	$(call collect_handoff,$(ECO_HANDOFF),$(ECO_PLANE_HANDOFF),$(ECO_TOP_HANDOFF),$(ECO_HANDOFF_TOP)/flat,$(HANDOFF_RECORDS) runs/eco.rst)
+handoff-eco: $(ECO_PLANE_HANDOFF) $(ECO_TOP_HANDOFF) spare-reports-eco
+	$(call collect_handoff,$(ECO_HANDOFF),$(ECO_PLANE_HANDOFF),$(ECO_TOP_HANDOFF),$(ECO_HANDOFF_TOP)/flat,$(HANDOFF_RECORDS) runs/eco.rst,$(addprefix $(SPARES_OUT)/,kanoite_plane_eco.txt kanoite_spr_eco.txt))
 else
 handoff-eco:
 	@echo "handoff-eco: FAIL, no ECO build folders: read eco/eco.mk, or set ECO_HANDOFF_PLANE and ECO_HANDOFF_TOP"; exit 1
 endif
+
+# Hand-off views of the fixed top, with the ECO plane's, by the frozen build's rules
+METAL_HANDOFF ?= build/handoff_metal
+METAL_TOP_HANDOFF := $(call top_handoff,$(METAL_TOP),$(METAL_TOP)/views)
+$(eval $(call top_view_rules,$(METAL_TOP),$(METAL_TOP)/views,$(ECO_PLANE_VIEWS)))
+$(eval $(call sdc_rules,kanoite_spr,$(METAL_TOP),$(METAL_TOP)/views,$(ECO_PLANE_VIEWS)))
+
+.PHONY: handoff-metal
+handoff-metal: $(ECO_PLANE_HANDOFF) $(METAL_TOP_HANDOFF) metal-spare-report spare-reports-eco
+	$(call collect_handoff,$(METAL_HANDOFF),$(ECO_PLANE_HANDOFF),$(METAL_TOP_HANDOFF),$(METAL_TOP)/flat,$(HANDOFF_RECORDS) runs/eco.rst $(wildcard runs/metal_fix.rst),$(SPARES_OUT)/kanoite_plane_eco.txt $(METAL_TOP)/spares.txt)

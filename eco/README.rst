@@ -6,24 +6,31 @@ RTL, testbench, model and flow stay as they are and ``make`` still rebuilds the
 frozen database. This folder holds the change as patches and the make rules that
 build it:
 
-=================  ==============================================================
-File               Contents
-=================  ==============================================================
-``rtl.patch``      The RTL change, for ``patch -p1`` from the repository root
-``model.patch``    The reference model with the weights and the cells in flight ahead
-                   of each cell, and the weight parts of the case generator
-``tb.patch``       The testbench's stream check (rank rule, undercount and shares) and
-                   its choice of case folder
-``eco.mk``         Rules of the ECO build, included after ``flow/route.mk``
-``cases.mk``       Rules that generate the ECO cases in the patched copy and run the
-                   testbench there, every run or only the runs with weight streams
-=================  ==============================================================
+===================  ============================================================
+File                 Contents
+===================  ============================================================
+``rtl.patch``        The RTL change, for ``patch -p1`` from the repository root
+``model.patch``      The reference model with the weights and the cells in flight
+                     ahead of each cell, and the weight parts of the case generator
+``tb.patch``         The testbench's stream check (rank rule, undercount and
+                     shares) and its choice of case folder
+``eco.mk``           Rules of the ECO build, included after ``flow/route.mk``
+``cases.mk``         Rules that generate the ECO cases in the patched copy and run
+                     the testbench there, every run or only the weight streams
+``fix_rtl.patch``    The plane address error fix in the spine's configuration unit
+``fix_model.patch``  The fix in the reference model and the case generator
+``fix_tb.patch``     The testbench run ``plane_map``, written from the interface
+``fix.mk``           Rules of the fix tree, the fix's runs and their negative runs
+``metal_fix.txt``    The fix's logic as gates for the spare cells
+``metal.mk``         Rules of the metal-only fix on the ECO build's top
+===================  ============================================================
 
 Building the ECO
 ----------------
 
 The rules copy ``rtl/``, ``models/``, ``tb/``, ``model/``, ``tests/`` and ``tools/`` into
-``build/eco/tree`` and apply ``rtl.patch`` first and then every other patch here.
+``build/eco/tree`` and apply ``rtl.patch``, ``model.patch`` and ``tb.patch``, in this
+order.
 A patch must apply exactly, with no fuzz and no rejected hunk, or the build
 stops. Every later stage starts from the routed plane of the frozen build
 (``build/kanoite_plane/final``), so that one is built first if it is missing.
@@ -104,3 +111,53 @@ streams, in a time that suits CI. The top is compared with
 its frozen database before fill,
 because its final DEF is the frozen one byte for byte when it needs no change,
 and sign-off does not compare a layout with itself.
+
+Plane address error fix
+-----------------------
+
+The fix makes a command to a plane address that holds no register answer with
+the error bit (Kanoite-SPR interface, Plane registers). Its patches apply after
+the link-weight patches in a second copy, ``build/eco/fix_tree``, from which the
+1.2 GHz grade is built. The ECO build keeps its own copy without them, since its
+layouts predate the fix.
+
+=========================  ===========================================================
+Target                     What it does
+=========================  ===========================================================
+``fix-tree``               The copy with all six patches
+``fix-cases``              The cases of that copy, by its patched model
+``check-fix``              The fix's runs and the whole ECO regression in that copy
+``check-fix-negative``     The fix's runs without ``fix_rtl.patch``, which must fail
+``check-fix-fault``        The fix's runs with the new term dropped, which must fail
+``fix-reset-runs``         Four-state and random-start runs of that copy
+=========================  ===========================================================
+
+The metal-only fix
+------------------
+
+The fix lands on the routed top of the ECO build as a scripted stage
+(``flow/eco/metal.tcl``) that rewires spare cells and adds no cell. It reads the
+error bit and address bits of the response where the configuration unit's ring
+of responses takes them, moves the driver of the error bit onto a net of its own,
+and builds the gates of ``metal_fix.txt`` on the nearest spare clusters, whose
+last gate drives the old net with all its loads. Only the nets whose pins
+changed are routed again, on M2 to M4, while every other net is held where it
+lies, and the stage stops if a cell moved or changed, if a rerouted net reaches
+M5, or if a routing violation is left. The ECO plane is used unchanged.
+
+=========================  ===========================================================
+Target                     What it builds
+=========================  ===========================================================
+``metal-top``              The fixed top: DEF, netlist, SPEF and GDS in
+                           ``build/metal/kanoite_spr/final``
+``metal-synth``            The fix tree's top synthesized, which sign-off compares
+``signoff-metal``          Sign-off of the fixed top (``signoff/kanoite_spr_metal.toml``)
+``metal-checks``           Flat timing, scan shift, SLVT shares, clock-to-output,
+                           spare rules and report, reset runs and equivalence with
+                           the RTL under both patches
+``handoff-metal``          Hand-off views of the fixed top with the ECO plane
+=========================  ===========================================================
+
+Its sign-off configuration holds the ECO top's cells, places, fill, ports, pins,
+outline and clock tree, and M5 to M7 with their vias (``[frozen]``), and allows no
+cell to be added, removed, resized or moved.

@@ -32,7 +32,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_GRADE=$(GRADE) KANOITE_PERIOD=$(G
     IR_CONFIG=signoff/kanoite_spr_$(GRADE).toml CLOCK_OUT=$(CLOCK_REPORT_DIR)/grade_$(GRADE) \
     CLOCK_NAME=grade_$(GRADE) CLOCK_NEGATIVE_OUT=$(CLOCK_REPORT_DIR)/grade_$(GRADE)_negative \
     CLOCK_PLANE_SIGNOFF=$(GRADE_SIGNOFF_PLANE) CLOCK_TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) \
-    HANDOFF=$(GRADE_HANDOFF) HANDOFF_RECORDS="$(GRADE_RECORDS)"
+    HANDOFF=$(GRADE_HANDOFF) HANDOFF_RECORDS="$(GRADE_RECORDS)" SPARES_OUT=$(GRADE_BUILD)/spares \
+    SPARES_PLANE_SETTINGS=flow/kanoite_plane_$(GRADE)/settings.tcl SPARES_TOP_SETTINGS=flow/kanoite_spr_$(GRADE)/settings.tcl
 
 .PHONY: grade-synth grade-place-plane grade-plane grade-place-top grade-top grade-views grade-flat grade-checks \
     grade-checks-layout grade-checks-signoff \
