@@ -24,6 +24,7 @@ KINDS = [
     ("buffer", 0xe07020, 0xe07020, 0),
     ("tap", 0xb0b0b0, 0xb0b0b0, 0),
     ("strap", 0xd8c0d8, 0xd8c0d8, 1),
+    ("spare", 0xff0000, 0x800000, 0),
     ("pin", 0xd02020, 0xd02020, 0),
     ("chain", 0x2040ff, 0x2040ff, 1),
     ("path", 0xff00ff, 0xff00ff, 1),
@@ -99,6 +100,11 @@ def main():
                 top.shapes(layers["soft"]).insert(place(*blockage["box"]))
         for name, outline in design_layout.boxes.items():
             master = design_layout.master_name(name)
+            if name.startswith("spare_c"):
+                # Spare cells are drawn a micron larger, so that a cluster shows at the picture's scale
+                x1, y1, x2, y2 = outline
+                top.shapes(layers["spare"]).insert(place(x1 - 1.0, y1 - 1.0, x2 + 1.0, y2 + 1.0))
+                continue
             top.shapes(layers[kind_of(master, lefs[master])]).insert(place(*outline))
         for net, layer, *shape in design_layout.design["special"]:
             if shape[0] is not None and layer in ("M6", "M7"):
