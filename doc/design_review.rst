@@ -14,7 +14,8 @@ specification (rows T1 to T7). The link weights of the later change were
 reviewed in the same way (rows W1 to W5), and so was the planned clock structure
 of release 1.2 (rows C1 to C4). The plan of the 1.2 GHz speed grade and its draft
 limits were reviewed by one reviewer, who recomputed its budgets at 833.3 ps
-(rows G1 to G5).
+(rows G1 to G5), and so was the plan of the spare cells and the metal-only fix
+(rows M1 to M5).
 
 Each finding names the testbench run (``test=NAME``) or the flow check that
 covers it. The status column gives the result of the runs at the commit that the
@@ -345,7 +346,7 @@ README names.
        allowed between the levels' registers, with no wire: 8 ps (Budgets).
      - Flat timing at FF of every plane copy, both modes (``make flat-timing``)
      - passes; flat hold at FF spine into each copy +64.4 to +67.4 ps in both
-       modes (release 1.2)
+       modes (release 1.2). The 8 ps gave way to the bound of M2.
    * - G1
      - Once the grade's levels are in the repository, a grade path listed after
        three attempts leaves a level at SIGNOFF OPEN, so the design is not
@@ -396,5 +397,70 @@ README names.
        the grade's settings.
      - Checksums of the released levels' netlists and DEFs in the clean run
      - passes; the netlists and DEF files of the four released levels in run
-       clean-6 equal those of release 1.2 by MD5
+       clean-6 equal those of release 1.2 by MD5. This rule ends with the
+       spare cells, which change every released layout (M1); release 1.3 stays
+       buildable from its commit.
+   * - M1
+     - The spares change all four released levels, which G5 checked equal to
+       release 1.2. The grade's testbench was that of release 1.2, which expects
+       no error bit at plane address 0x605, so it fails once the grade's sources
+       carry the fix.
+     - serious
+     - The unchanged-layout rule of G5 ends with this release. The grade is
+       built from the RTL under the link-weight and fix patches
+       (``build/eco/fix_tree``), with the fix's model and testbench patches; the
+       fix's run ``plane_map`` joins the grade's ``config`` run.
+     - The clean run of all seven levels, with the grade's bench passing the
+       fix's tests; ``make check-fix``, ``check-fix-negative``,
+       ``check-fix-fault``
+     - open: the fix's runs pass on the fix tree (13 of 13) and fail without the
+       fix and with its term dropped; the seven-level clean run has not run
+   * - M2
+     - The plane's least input delay on spine-driven pins was read from an older
+       top (38.4 ps assumed), while the top of release 1.2 gave 34.3 ps. The
+       plane is closed before its top is placed, so a clean run could only
+       reuse an older top's figure.
+     - serious
+     - The least input delay rests on a bound that every top keeps: the
+       registers are ``SDFHx1`` RVT, which layout never changes, and their least
+       clock-to-output at FF from the Liberty table, 31.2 ps, less the 30 ps of
+       skew, gives 1.0 ps at both periods (Budgets). A check on each routed top
+       fails where a plane-driving spine register is another cell or gives less
+       than 31.0 ps.
+     - ``make check-c2o`` with ``check-c2o-negative`` on every top, and flat
+       hold at FF in every copy (``make flat-timing``)
+     - passes on the top with spares built stage by stage: 2,228 pins, least
+       39.2 ps; the negative run fails at 60 ps; flat timing met
+   * - M3
+     - With a tie cell for every spare input a cluster is about 35 cells, and
+       the plane's 20 um coverage then needs at least 245 cells, over its 2% cap
+       of 236.
+     - minor
+     - One tie-high and one tie-low cell per cluster, 15 cells; the plane takes
+       15 clusters.
+     - The spare checks of the floorplan check on the plane
+       (``spares:count``, ``spares:reach``), with the negative copies
+     - passes on the plane built stage by stage: 225 spares, 1.86% of 12,116
+       cells, every cell within 15.96 um
+   * - M4
+     - Clusters over count control would sit in the plane's room for the
+       link-weight ECO; the ECO's legalization could move them, or the ECO could
+       use them and leave the ECO plane under its coverage rule.
+     - minor
+     - Spares are placed fixed and clear of the ECO's room (67 to 86 um by 30 to
+       46 um), the ECO adds its own cells, and the spare rules are checked on
+       the ECO plane too.
+     - ``make check-spares-eco`` on the ECO plane
+     - passes on the ECO plane built stage by stage: 15 whole clusters, 1.83%,
+       worst 18.39 um, none in a keep-out
+   * - M5
+     - "A spare draws only leakage" is false for spare flops, which the tree
+       clocks every cycle.
+     - minor
+     - Power figures count the spare flops' clock pins; the coverage and count
+       rules hold on each level before any fix, and the fix's record lists the
+       clusters it used.
+     - ``make clock-report`` and ``make check-spares-eco`` on the ECO top
+     - open: the spare rules hold on the ECO top (34 clusters, 1.32%); the
+       clock report has not run on the layouts with spares
 

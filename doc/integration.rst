@@ -91,6 +91,19 @@ Chains 0 to 15 run through the planes (chains 4p to 4p+3 in plane p) and chains
 Drive or tie ``scan_en`` to 0 in functional mode. ``scan_en`` reaches the planes
 through a buffer branch of its own and is budgeted like the other test inputs.
 
+Spare cells
+-----------
+
+Every level carries spare cells for a logic fix on metal masks alone: clusters
+of two inverters, two buffers, NAND, NOR, AND, OR, XOR, AND-OR and OR-AND gates,
+two flops and a tie-high and a tie-low cell, all RVT, named
+``spare_c<NN>_<role>``. Their inputs are tied, their outputs open, and the flops
+are clocked by the level's tree but stay out of the scan chains, so a fix that
+uses one must make it scannable. Every cell of a level lies within 20 um of a
+cluster. Each hand-off set holds a spare-cell report for both levels
+(``spares/``): every cluster with its place and bounding box, and every cell
+with its role, master, place and whether a fix has used it.
+
 Hookup
 ------
 

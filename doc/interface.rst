@@ -340,8 +340,9 @@ Address    Access   Reset             Contents
 Counters saturate at 0xFFFF. A write of any value clears a counter (W0). A spine
 address whose bits 14 to 0 are not 0x000 to 0x005 holds no register: it reads 0,
 a write to it changes nothing, and its response has the error bit set. This holds
-in every build. In the 1.2 GHz grade the spine also sets the error bit for a
-plane address that holds no register (see Plane registers).
+in every build. In the 1.2 GHz grade and the metal-fixed ECO build the spine also
+sets the error bit for a plane address that holds no register (see Plane
+registers).
 
 Plane registers
 ~~~~~~~~~~~~~~~
@@ -364,15 +365,17 @@ saturates at 0xFFFF.
 A spare address reads 0, and a write to it changes nothing, in every build. The
 error bit of its response depends on the build:
 
-==================  ==========================================================
-Build               Error bit for a spare plane address
-==================  ==========================================================
-Frozen build        0
-ECO build           0
-1.2 GHz grade       1, for a command to one plane and for a broadcast
-==================  ==========================================================
+==================================  ==========================================================
+Build                               Error bit for a spare plane address
+==================================  ==========================================================
+Frozen build                        0
+ECO build                           0
+ECO build with the metal-only fix   1, for a command to one plane and for a broadcast
+(``kanoite_spr_metal``)
+1.2 GHz grade                       1, for a command to one plane and for a broadcast
+==================================  ==========================================================
 
-In the 1.2 GHz grade a local address (bits 11 to 0) holds a register when it
+In the builds that set it, a local address (bits 11 to 0) holds a register when it
 lies in one of these ranges, which include the link weights (see Link weights):
 
 - 0x000 to ``DEST_ENTRIES``-1, the reach bits
@@ -393,8 +396,9 @@ wraps at 65,536, which the halve margin of the specification keeps out of reach.
 Link weights
 ~~~~~~~~~~~~
 
-The link weights exist only in the ECO build (the link-weight change). In the
-frozen build their addresses are spare. Each plane holds a 2-bit weight for
+The link weights exist in the ECO build (the link-weight change), which the
+metal-only fix and the 1.2 GHz grade build on. In the frozen build their
+addresses are spare. Each plane holds a 2-bit weight for
 each of its four links:
 
 ===========================  =======  ======  ===========================================

@@ -357,16 +357,30 @@ A spine-to-plane path starts at a spine register beside the band, and the
 nearest copy's wire is about 1 um, which is not counted. The plane's least input
 delay on the pins that spine registers drive is therefore that register's least
 clock-to-output at FF less the skew that the top's tree allows between the
-spine's registers and a plane's:
+spine's registers and a plane's. The plane is closed before the top that it
+ships in is placed, so the clock-to-output is not read from a top. It is a bound
+that every top keeps: those registers are ``SDFHx1`` RVT flops, and layout never
+resizes or swaps a flop, so their least clock-to-output is that of the Liberty
+table at its least clock slew and at the lightest plane pin with no wire:
 
 =====================================================  ========  ==========================================
 Term                                                   ps        Source
 =====================================================  ========  ==========================================
-Least clock-to-output of a spine output register, FF   38.4      Routed top of release 1.1 (``cel_data``)
+``SDFHx1`` RVT, CLK to QN falling, FF, 5 ps slew       32.86     Liberty table, extrapolated from its first
+at 0.625 fF                                                      two loads to the lightest plane pin
+Early derate 0.95                                      31.2      The constraints' derate
 Skew allowed between the spine's and a plane's         -30.0     The top's plane balance check
 registers
-Least input delay at the plane pins                    8.0       Rounded down from 8.4
+Least input delay at the plane pins                    1.0       Rounded down from 1.2, both periods
 =====================================================  ========  ==========================================
+
+A check on each routed top (``make check-c2o``) times every plane pin that a
+spine register drives, in every copy, at FF with the top's extracted wires, and
+fails where the launching register is another cell or where its clock-to-output
+is below the 31.0 ps that the plane assumes. On the tops of release 1.3 the
+least was 38.8 ps over 2,228 pins. Releases 1.1 to 1.3 used 8 ps (1.2 GHz grade:
+4 ps), read from older tops: the top of release 1.2 gave 34.3 ps against the
+38.4 ps that 8 ps rested on, when read at the register's own output.
 
 It holds in both modes for every spine input but ``scan_en`` and ``scan_in``,
 which come from the die's pins and keep 0. The plane's timing view then asks for
@@ -754,6 +768,74 @@ Each plane has 4 scan chains and the spine 4, which gives 20 at the top. The
 chains are stitched by place after global placement. No chain ends on the first
 stage of a synchronizer, because that flop samples an asynchronous input.
 
+Spare cells
+-----------
+
+Every level that would be taped out carries spare cells, so that a logic fix
+found after tape-out needs new metal masks only. They stand in clusters, each of
+which holds what a small fix needs, all RVT:
+
+==========================  ==========================  ==========================================
+Cells                       Masters                     Inputs
+==========================  ==========================  ==========================================
+Two inverters               ``INVx1``, ``INVx2``        Tie-low
+Two buffers                 ``BUFx2``, ``BUFx4``        Tie-low
+NAND, AND, AND-OR           ``NAND2x1``, ``AND2x2``,    Tie-high
+                            ``AO21x1``
+NOR, OR, XOR, OR-AND        ``NOR2x1``, ``OR2x2``,      Tie-low
+                            ``XOR2x1``, ``OA21x2``
+Two flops                   ``DFFHQNx1``                D tie-low, CLK on the clock
+One tie-high, one tie-low   ``TIEHIx1``, ``TIELOx1``    Shared by the cluster's inputs
+==========================  ==========================  ==========================================
+
+A cluster is 15 cells in two rows 3.1 um long, named ``spare_c<NN>_<role>``.
+The outputs are left open. Every cell is placed fixed, and the gates, ties and
+tie nets are kept from repair. The flops are left free, so that the tree builder
+clocks them from the local register tree at the mean arrival. They are not scan
+flops and stay out of the chains, so the scan shift and the chain order do not
+change: a fix that uses one must make it scannable or say why not. Each spare
+flop is a clock sink, and the power figures count its clock pin and branch.
+
+A flow stage places the clusters after global placement and before scan
+stitching, repair and the clock tree. It plans them to reach every placed cell,
+every signal port and every macro pin, where repair puts its buffers, within a
+planned reach: 19 um from the cluster's nearest edge against the 20 um of the
+rule, to leave room for legalization, and closer over the control logic, 17 um
+in the plane (register decode, credits and count control) and 15 um in the spine
+(configuration unit, the rank unit's control and credits). The control regions
+are the middle 60% of the registers that name each unit, grown by 3 um. A greedy
+cover chooses the slots, the clusters then move to nearby slots while that
+lowers the farthest cell, and where the share's cap asks for fewer, one cluster
+at a time is taken out and the others move in. The cells are then spread again
+around the fixed clusters by an incremental placement for wire length; a
+timing-driven one buffers again and leaves ports that repair buffers with loads
+of their own.
+
+No cluster stands in a macro halo or the register files' hold bands, over a
+hardened block, in the notch, in the channels between stacked plane copies, or
+in the plane's room for the link-weight ECO (67 to 86 um by 30 to 46 um, where
+the ECO of release 1.3 placed most of its 159 cells beside the count write-back
+logic). The ECO adds its own cells there, so the rules hold on the ECO plane too.
+
+The rules, on every level as built and before any fix, are checked by the
+floorplan check (``spares:count``, ``spares:reach``):
+
+=====================================  ==============================================
+Rule                                   Limit
+=====================================  ==============================================
+Spares, of the level's other standard  1% to 2% (taps and fillers not counted)
+cells
+Distance from each standard cell to    20 um or less
+the nearest whole cluster
+=====================================  ==============================================
+
+The share is judged on the routed layout, which repair, the clock tree and hold
+repair take to 1.2 (plane) and 1.31 (top) times the cells placed, by release
+1.3's layouts. The plane's macros leave its cells in strips between the banks,
+so about 15 clusters reach them all, which is the most that 2% allows at some
+11,800 cells. The size against the estimate of about 99,000 cells is read
+without the spares, and every cell count is given with and without them.
+
 Link weight change
 ------------------
 
@@ -794,20 +876,24 @@ Speed grade at 1.2 GHz
 
 The 1.2 GHz grade is a second implementation of the link-weight design, from
 synthesis to GDS, at a functional period of 833.3 ps. Its sources are those of
-the ECO build (the RTL with ``eco/rtl.patch`` applied), so its netlists carry the
-change that the ECO build carries as an ECO. Its levels are
+the ECO build with the plane address error fix (the RTL with ``eco/rtl.patch``
+and ``eco/fix_rtl.patch`` applied), so its netlists carry the changes that the
+ECO build carries as an ECO and as a metal-only fix. Its levels are
 ``kanoite_plane_1200`` and ``kanoite_spr_1200``, with the top modules
 ``kanoite_plane`` and ``kanoite_spr``. The released design and its ECO build
 stay as they are. Each build's clock:
 
-======================  =========  ==================  ===========================
-Build                   ``func``   Levels              Sources
-======================  =========  ==================  ===========================
-Release (frozen)        888.8 ps   ``kanoite_plane``,  RTL
+======================  =========  ======================  ===================================
+Build                   ``func``   Levels                  Sources
+======================  =========  ======================  ===================================
+Release (frozen)        888.8 ps   ``kanoite_plane``,      RTL
                                    ``kanoite_spr``
-ECO build               888.8 ps   ``*_eco``           RTL and ``eco/rtl.patch``
-1.2 GHz grade           833.3 ps   ``*_1200``          RTL and ``eco/rtl.patch``
-======================  =========  ==================  ===========================
+ECO build               888.8 ps   ``*_eco``               RTL and ``eco/rtl.patch``
+Metal-only fix          888.8 ps   ``kanoite_spr_metal``   RTL, ``eco/rtl.patch`` and
+                                                           ``eco/fix_rtl.patch``
+1.2 GHz grade           833.3 ps   ``*_1200``              RTL, ``eco/rtl.patch`` and
+                                                           ``eco/fix_rtl.patch``
+======================  =========  ======================  ===================================
 
 ``shift`` stays at 5.0 ns, and the uncertainty (27 ps setup, 8 ps hold) and the
 derates are those of the released design. Both levels' constraints take the
@@ -839,28 +925,11 @@ uncertainty. The link pins of the plane get the die budget plus the same 50 ps o
 port buffer and wire as before. The reset input is bounded to one functional
 cycle, 833.3 ps.
 
-The plane's least input delay on the pins that spine registers drive is derived
-again on the grade's routed top, by the rule of Spine-plane ports:
-
-=====================================================  ========  ==========================================
-Term                                                   ps        Source
-=====================================================  ========  ==========================================
-Least clock-to-output of a spine output register, FF   34.3      Routed grade tops (``cel_data``, over
-                                                                 2,228 spine-to-plane paths), least of
-                                                                 34.3 to 34.7
-Skew allowed between the spine's and a plane's         -30.0     The top's plane balance check
-registers
-Least input delay at the plane pins                    4.0       Rounded down from 4.3
-=====================================================  ========  ==========================================
-
-The grade's plane is therefore laid out and signed off with 4 ps, against the
-released plane's 8 ps. The routed grade tops read 34.4 ps before the plane was
-laid out again with 4 ps, and 34.3 and 34.7 ps after (runs grade-7 to grade-9 of
-the grade's run record). Read by the same method, the routed
-top of release 1.2 gives 34.3 ps too, below the 38.4 ps of release 1.1 on which
-the released plane's 8 ps rests. The released plane is not changed by the grade.
-Flat timing at FF, which times the spine's paths into every copy with extracted
-wires, holds in both builds.
+The plane's least input delay on the pins that spine registers drive is the
+1.0 ps of Spine-plane ports: the registers, the Liberty bound and the 30 ps of
+skew are those of the released build. Release 1.3 read it from the grade's
+routed tops instead (34.3 ps, which gave 4 ps). The same check holds each grade
+top to 31.0 ps.
 
 Rank stage clock offset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -989,3 +1058,43 @@ branch, from a[1:0] through the low bits of the middle ranges, the two joins and
 the select, is nine gate levels deep. At some 25 ps a level at SS that is under
 250 ps, far inside the 833.3 ps period, and the grade's sign-off timing covers
 the path as it covers every other.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+The ECO build's top, the database that would be taped out, takes the same fix
+on its spare cells and upper wires stay as they are: no cell is added, removed,
+moved or resized, the fill and every base layer stay, and wires and vias change
+on M1 to M4 and V1 to V3 alone. Its level is ``kanoite_spr_metal``, with the
+ECO plane unchanged in every copy.
+
+The fix joins the response where the configuration unit's ring of seven
+responses takes it, inverted: the error bit (bit 51 of a packed response) and
+the address bits 0 to 11 and 15 (bits 32 to 43 and 47). Every ring entry takes
+the error bit from one net, which also feeds the output register's bypass. The
+gate that drives that net moves onto a net of its own, and the fix's last gate
+takes over the old net with all its loads:
+
+.. code-block:: text
+
+   fixed_inverted = error_inverted & (a15 | plane_hit(a11..a0))
+
+with a = ~address_inverted. With b the inverted address bits this is
+~b15 | b10 (~b11 | b9 b8) | ~b10 ~b9 b11 b8 b7 b6 b3 (b2 (b5 | b4) | b5 b4 b1 b0),
+which ``eco/metal_fix.txt`` builds from 20 gates in five levels, balanced to the
+cells of three clusters. A gate takes a spare of its own function, or one that
+serves it with an input tied by its cluster's tie cells: an AND-OR or an OR-AND
+with one input tied serves as an AND or an OR, and a NAND, NOR or XOR as an
+inverter. Each gate takes the free cell nearest the places of its inputs, and a
+cell that a later gate can take alone is left to it.
+
+Only the nets whose pins change are routed again: the fix's own nets, the error
+net and the net that the moved gate now drives, the address nets that gain a
+load, and the tie nets of the clusters used. They keep to M2 to M4, and every
+other net is held where it lies while they are routed, since the router would
+otherwise move a neighbour's wires, on any layer, to make way. The stage stops
+if a cell moved or changed, if a rerouted net reaches M5 or if a routing
+violation is left. Sign-off compares the result with the ECO top
+(``[frozen]``: ports, pins, pin order, outline, clock tree, placement and base
+layers, with M5 to M7 and V4 to V6 held) and allows no cell to be added,
+removed, resized or moved.

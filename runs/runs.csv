@@ -64,3 +64,10 @@ clean-6 eco plane,kanoite_plane,signoff,43.0,0.0,2.44,0,0,4708,4dec6be
 clean-6 eco top,kanoite_spr,signoff,32.7,0.0,8.36,0,0,42630,4dec6be
 clean-6 grade plane,kanoite_plane,signoff,23.8,0.0,12.88,0,0,4847,4dec6be
 clean-6 grade top,kanoite_spr,signoff,37.4,0.0,8.58,0,0,42338,4dec6be
+spare-top-1,kanoite_spr,globalroute,not run,not run,not run,3012,not run,not kept,674f3f7-dirty
+spare-top-2,kanoite_spr,globalroute,-137.2,-12350.7,not run,0,not run,not kept,674f3f7-dirty
+spare-plane,kanoite_plane,final,9.5,0.0,13.30,0,0,4837,9b59a2b
+so-plane-1,kanoite_plane,signoff,11.6,0.0,12.43,0,0,4837,9b59a2b
+spare-top,kanoite_spr,final,25.5,0.0,8.70,0,0,42883,9b59a2b
+spare-eco-plane,kanoite_plane,final,9.2,0.0,13.40,0,0,4852,9b59a2b
+metal-1,kanoite_spr,final,-27.1,-50.3,8.70,0,0,42883,0d5e154
