@@ -87,7 +87,10 @@ so-plane-1, a whole run on the plane of commit 9b59a2b's flow (peak 6.2 GB,
    SIGNOFF FAIL kanoite_plane (not signed off): 27 passed; failed: ir, record
 
 The drop stands at the root buffer and the trunk beside it, on the plane's east
-edge, where release 1.3's grid already read 0.997% of the 1.0% share. The
+edge, where release 1.3's grid already read 0.997% of the 1.0% share. A trial
+in a scratch folder with a ``BUFx16f`` trunk in place of the ``BUFx24`` (t1)
+met the file offset (within 2.3 ps of 28.4 ps) and read 1.22% at the same
+root buffer (``--only ir``), still over the share; it is not in the flow. The
 equivalence, gate-level simulation, mutation and coverage checks passed with the
 spares. The record fails because the spares moved the main figures, which a run
 with ``--record`` renews once the level is closed.
