@@ -80,7 +80,7 @@ check-early-metal: views-plane $(METAL_TOP)/synth/kanoite_spr.v
 # placed plane's views.
 CI_JOBS ?= 3
 
-.PHONY: ci-function ci-trees ci-plane ci-early
+.PHONY: ci-function ci-trees ci-plane
 ci-function:
 	$(MAKE) --no-print-directory check-lock check-function
 
@@ -197,4 +197,4 @@ $(eval $(call sdc_rules,kanoite_spr,$(METAL_TOP),$(METAL_TOP)/views,$(ECO_PLANE_
 
 .PHONY: handoff-metal
 handoff-metal: $(ECO_PLANE_HANDOFF) $(METAL_TOP_HANDOFF) metal-spare-report spare-reports-eco
-	$(call collect_handoff,$(METAL_HANDOFF),$(ECO_PLANE_HANDOFF),$(METAL_TOP_HANDOFF),$(METAL_TOP)/flat,$(HANDOFF_RECORDS) runs/eco.rst $(wildcard runs/metal_fix.rst),$(SPARES_OUT)/kanoite_plane_eco.txt $(METAL_TOP)/spares.txt)
+	$(call collect_handoff,$(METAL_HANDOFF),$(ECO_PLANE_HANDOFF),$(METAL_TOP_HANDOFF),$(METAL_TOP)/flat,$(HANDOFF_RECORDS) runs/eco.rst runs/spares.rst,$(SPARES_OUT)/kanoite_plane_eco.txt $(METAL_TOP)/spares.txt)

@@ -1082,7 +1082,9 @@ takes over the old net with all its loads:
 with a = ~address_inverted. With b the inverted address bits this is
 ~b15 | b10 (~b11 | b9 b8) | ~b10 ~b9 b11 b8 b7 b6 b3 (b2 (b5 | b4) | b5 b4 b1 b0),
 which ``eco/metal_fix.txt`` builds from 20 gates in five levels, balanced to the
-cells of three clusters. A gate takes a spare of its own function, or one that
+cells of three clusters. The ring takes the bit from an inverter, whose input
+also feeds the output register's bypass, so a 21st gate, an inverter, gives the
+fixed bit to the bypass. A gate takes a spare of its own function, or one that
 serves it with an input tied by its cluster's tie cells: an AND-OR or an OR-AND
 with one input tied serves as an AND or an OR, and a NAND, NOR or XOR as an
 inverter. Each gate takes the free cell nearest the places of its inputs, and a

@@ -7,7 +7,6 @@ endif
 
 METAL_BUILD ?= build/metal
 METAL_TOP ?= $(METAL_BUILD)/kanoite_spr
-METAL_SIGNOFF ?= build/signoff/kanoite_spr_metal
 
 .PHONY: metal-top metal-synth signoff-metal metal-checks scan-shift-metal flat-timing-metal check-slvt-metal \
     check-spares-metal metal-spare-report check-c2o-metal handoff-metal

@@ -11,10 +11,13 @@
 #
 #   ~b15 | b10 & (~b11 | b9 b8) | ~b10 ~b9 b11 b8 b7 b6 b3 (b2 (b5 | b4) | b5 b4 b1 b0)
 #
+# The ring takes the bit inverted, and the output register's bypass takes it from the inverter's input, so the
+# gate named true gives the fixed bit to the bypass as well.
+#
 # The terms are balanced to five gate levels and to the cells of three clusters. Each line gives the gate, its
-# function and its inputs in pin order; b<N> is address_inverted[N], error is error_inverted, and the gate named
-# fixed drives fixed_inverted. Functions: inv, and, or, nand, nor, ao21 (in0 & in1 | in2) and oa21
-# ((in0 | in1) & in2).
+# function and its inputs in pin order; b<N> is address_inverted[N], error is error_inverted, the gate named
+# fixed drives fixed_inverted, and the gate named true drives its complement. Functions: inv, and, or, nand,
+# nor, ao21 (in0 & in1 | in2) and oa21 ((in0 | in1) & in2).
 i15   inv   b15
 i11   inv   b11
 i9    inv   b9
@@ -35,3 +38,4 @@ h     nor   x1 x2
 o1    ao21  b10 n2 i15
 ht    and   h t
 fixed oa21  o1 ht error
+true  inv   fixed

@@ -71,3 +71,4 @@ so-plane-1,kanoite_plane,signoff,11.6,0.0,12.43,0,0,4837,9b59a2b
 spare-top,kanoite_spr,final,25.5,0.0,8.70,0,0,42883,9b59a2b
 spare-eco-plane,kanoite_plane,final,9.2,0.0,13.40,0,0,4852,9b59a2b
 metal-1,kanoite_spr,final,-27.1,-50.3,8.70,0,0,42883,0d5e154
+metal-2,kanoite_spr,final,-170.6,-212.0,8.70,0,0,42883,0d5e154-dirty

@@ -113,16 +113,28 @@ AND-OR and OR-AND cells standing in for ANDs and ORs, brought it to +6.6 ps, but
 the sign-off command's frozen check found the router had moved 26 neighbouring
 nets, with new vias on V4 to V6. The other nets are now held while the fix's
 nets are routed, and the frozen check passed (13 of 13 items). On the top above,
-which the final stages of this series built, the fix meets no cluster set with
-slack: the configuration unit holds two clusters within 8 um, and the third is
-20 um away.
+which the final stages of this series built, the fix met no cluster set with
+slack (metal-1, -27.1 ps): the configuration unit holds two clusters within
+8 um, and the third is 20 um away.
+
+The equivalence check of metal-1's netlist with the RTL under both patches
+then failed at ``rsp_data[61]``: the ring takes the error bit from an inverter,
+whose input also feeds the output register's bypass, which still carried the
+old bit when the ring is empty. The fix's gate ``true`` now gives the fixed bit
+to the bypass too, and the check passed (metal-2). That path runs through the
+whole decode:
 
 ::
 
-   flow: clusters c25, c28, c21, c20, gates taken forward: worst setup -2.4 ps on placement wires
-   flow: 42068 other nets held as they are routed
-   flow: no cell added, removed, resized or moved; 20 spare cells used; 0 routing violations
-   flow: fixed top setup -27.1 ps, tns -50.3 ps, hold 8.7 ps
+   flow: the error bit also reaches _27919_/B2
+   flow: clusters c25, c28, c21, c20, gates taken forward: worst setup -142.6 ps on placement wires
+   flow: no cell added, removed, resized or moved; 21 spare cells used; 0 routing violations
+   flow: fixed top setup -170.6 ps, tns -212.0 ps, hold 8.7 ps
+   eqcheck-top: pass (exit 0), 5 boxes compared at their pins
+
+The sign-off command's frozen check passed on metal-2 too (13 of 13 items,
+``--only frozen``), with 0 cells added, removed, resized or moved and 42 nets
+routed again.
 
 A closer reach over the configuration unit (9 um) gave it three clusters, but
 that top's global route overflowed after repair (5,093) and the trial was
@@ -157,8 +169,8 @@ Top                        34 clusters, 510 cells, 1.32%    routed; flat timing 
 ECO plane                  15 clusters, 1.83% of 12,319,    routed
                            worst 18.39 um
 ECO top                    as the top                       the top byte for byte
-Metal-only fix             20 spare cells used              frozen check passed; setup
-                                                            -27.1 ps
+Metal-only fix             21 spare cells used              equal to the RTL; setup
+                                                            -170.6 ps
 1.2 GHz grade plane        15 clusters                      clock tree stage fails the
                                                             file offset
 =========================  ===============================  ===============================

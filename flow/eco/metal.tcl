@@ -78,6 +78,20 @@ for {set entry 1} {$entry < $metal_ring} {incr entry} {
     if {$net ne $error_net} { error "ring entry $entry takes the error bit from [$net getName], not [$error_net getName]" }
 }
 puts "flow: the error bit comes from [$error_net getName], driven by [[$error_driver getInst] getName]"
+
+# The ring takes the error bit inverted from an inverter, whose input also carries it to the output register's
+# bypass. Those other loads take the fixed bit from the fix's gate named true.
+set error_gate [$error_driver getInst]
+if {![string match INV* [[$error_gate getMaster] getName]]} {
+    error "the error bit's driver [$error_gate getName] is no inverter, so its other loads cannot be found"
+}
+set true_net [[$error_gate findITerm A] getNet]
+set true_loads [lmap iterm [$true_net getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getInst] ne $error_gate ? $iterm : [continue]}
+}]
+if {![llength $true_loads]} { error "the error bit [$true_net getName] has no load but the ring's inverter" }
+puts "flow: the error bit also reaches [join [lmap iterm $true_loads {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] {, }]"
 set address_nets [dict create]
 foreach bit $metal_address_bits {
     lassign [data_root [format $entry_format 0 [expr {$metal_address_base + $bit}]]] net
@@ -98,7 +112,9 @@ foreach line [split [read $file] \n] {
     lappend gates [list $name $function $inputs]
 }
 close $file
-if {[lindex $gates end 0] ne "fixed"} { error "the last gate of $::env(METAL_FIX) must be the one named fixed" }
+foreach name {fixed true} {
+    if {$name ni [lmap gate $gates { lindex $gate 0 }]} { error "$::env(METAL_FIX) has no gate named $name" }
+}
 
 # Spare cells that can serve each function, with the pin that takes each input; lo and hi are the cluster's
 # own tie nets
@@ -129,6 +145,7 @@ set loads {}
 foreach iterm [$error_net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads [place_of $iterm] }
 }
+set gate_loads [dict create fixed $loads true [lmap iterm $true_loads { place_of $iterm }]]
 set centre_x 0
 set centre_y 0
 dict for {key place} $places {
@@ -194,7 +211,7 @@ proc assign_cells {chosen order} {
             set choices [dict get $::options [lindex $other 1]]
             if {[llength $choices] == 2} { dict incr demand [lindex $choices 0] }
         }
-        set targets [expr {$name eq "fixed" ? $::loads : {}}]
+        set targets [expr {[dict exists $::gate_loads $name] ? [dict get $::gate_loads $name] : {}}]
         foreach input $inputs {
             if {[dict exists $places $input]} { lappend targets [dict get $places $input] }
         }
@@ -250,6 +267,11 @@ proc wire_fix {assigned} {
             if {$net eq "NULL"} { set net [odb::dbNet_create $block metal_fix_$name] }
             dict set nets $name $net
         }
+    }
+    foreach iterm $::true_loads {
+        lappend undo [list $iterm [$iterm getNet]]
+        $iterm disconnect
+        $iterm connect [dict get $nets true]
     }
     foreach item $assigned {
         lassign $item name inst number pins inputs
