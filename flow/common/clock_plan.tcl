@@ -168,16 +168,29 @@ proc hang_file_clocks {waiting} {
     if {$master eq "NULL"} { error "no cell [lindex $::file_clock_buffers 0]" }
     set taps [tree_taps]
 
-    # Add a trunk beside the root buffer, which gives far files an early tap of their own. It drives the long
-    # wire to the files itself: placed at the files' centre, it left that wire to the root buffer, and with the
-    # spares' tree five files could not be clocked early enough.
+    # Add a trunk a few microns from the root buffer toward the files' centre, which gives far files an early tap
+    # of their own. It drives the long wire to the files itself: placed at the files' centre, it left that wire to
+    # the root buffer, and with the spares' tree five files could not be clocked early enough. Right beside the
+    # root buffer, on the plane's edge, the two drew their current from one stretch of rail.
     set files [register_file_instances]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $files {
+        set box [[$inst findITerm [lindex $::file_clock_pins 0]] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     set trunk_master [[ord::get_db] findMaster $::file_trunk_buffer]
     if {$trunk_master eq "NULL"} { error "no cell $::file_trunk_buffer" }
     set trunk [odb::dbInst_create $block $trunk_master clkbuf_file_trunk]
     set earliest [lindex [lsort -real -index 1 $taps] 0]
     lassign [lindex $earliest 2] root_x root_y
-    $trunk setLocation $root_x $root_y
+    set centre_x [expr {$sum_x / [llength $files]}]
+    set centre_y [expr {$sum_y / [llength $files]}]
+    set length [expr {max(hypot($centre_x - $root_x, $centre_y - $root_y), 1)}]
+    set step [expr {min(1.0, $::file_trunk_offset * $dbu / $length)}]
+    $trunk setLocation [expr {round($root_x + $step * ($centre_x - $root_x))}] \
+        [expr {round($root_y + $step * ($centre_y - $root_y))}]
     $trunk setPlacementStatus PLACED
     [$trunk findITerm A] connect [$block findNet [lindex $earliest 0]]
     [$trunk findITerm Y] connect [odb::dbNet_create $block file_clock_trunk_net]

@@ -123,7 +123,10 @@ set file_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75
 set file_offset_tolerance 5.0
 set file_tap_window 80.0
 set file_tap_tries 24
-set file_trunk_buffer BUFx24_ASAP7_75t_SL
+# The trunk is a BUFx16f 6 um from the root buffer. A BUFx24 beside it read 1.52% of static drop there against
+# the 1.0% share, and a BUFx16f beside it 1.22%.
+set file_trunk_buffer BUFx16f_ASAP7_75t_SL
+set file_trunk_offset 6.0
 
 # Spare cells
 # Clusters reach every cell within 20 um of their nearest edge, planned at 19 um to leave room for
