@@ -429,8 +429,8 @@ README names.
        than 31.0 ps.
      - ``make check-c2o`` with ``check-c2o-negative`` on every top, and flat
        hold at FF in every copy (``make flat-timing``)
-     - passes on the top with spares built stage by stage: 2,228 pins, least
-       39.2 ps; the negative run fails at 60 ps; flat timing met
+     - passes on the top with spares built stage by stage (spare-top): 2,228
+       pins, least 39.2 ps; the negative run fails at 60 ps; flat timing met
    * - M3
      - With a tie cell for every spare input a cluster is about 35 cells, and
        the plane's 20 um coverage then needs at least 245 cells, over its 2% cap
@@ -440,8 +440,9 @@ README names.
        15 clusters.
      - The spare checks of the floorplan check on the plane
        (``spares:count``, ``spares:reach``), with the negative copies
-     - passes on the plane built stage by stage: 225 spares, 1.86% of 12,116
-       cells, every cell within 15.96 um
+     - passes on the plane built stage by stage (spare-plane-2): 225 spares,
+       1.85% of 12,134 cells, every cell within 15.96 um; SIGNOFF PASS in
+       so-plane-2
    * - M4
      - Clusters over count control would sit in the plane's room for the
        link-weight ECO; the ECO's legalization could move them, or the ECO could
@@ -451,8 +452,9 @@ README names.
        46 um), the ECO adds its own cells, and the spare rules are checked on
        the ECO plane too.
      - ``make check-spares-eco`` on the ECO plane
-     - passes on the ECO plane built stage by stage: 15 whole clusters, 1.83%,
-       worst 18.39 um, none in a keep-out
+     - passes on the ECO plane built stage by stage on the plane before its
+       trunk change: 15 whole clusters, 1.83%, worst 18.39 um, none in a
+       keep-out
    * - M5
      - "A spare draws only leakage" is false for spare flops, which the tree
        clocks every cycle.

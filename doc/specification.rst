@@ -608,20 +608,27 @@ Term                                                   ps        Source
 Hold of the file's inputs (largest)                    50.0      The file's Liberty (typical view only)
 Hold uncertainty                                       8.0       Constraints
 Repair hold margin of the plane                        15.0      Flow settings
-OCV of the file branch below its tap                   4.6       10% of the longest branch, 43.5 ps at FF
+OCV of the file branch below its tap                   8.2       10% of the longest branch, 78.2 ps at FF
 Tolerance of the flow's offset check                   5.0       Flow settings
-Least delay from a register to a file input at FF      -57.8     Timed with the tree built (``wdata_in``)
-Offset                                                 24.8
+Least delay from a register to a file input at FF      -56.6     Timed with the tree built (``wdata_in``)
+Offset                                                 29.7
 =====================================================  ========  ==========================================
 
-A file's branch leaves the register tree at a tap ahead of every clock gate: a
-net of the tree, or a trunk buffer from the root buffer to the files' centre.
+The figures are those of the plane with spare cells (run spare-plane-2); release
+1.3's plane had 24.8 ps, with a branch of 43.5 ps. A file's branch leaves the
+register tree at a tap ahead of every clock gate: a net of the tree, or a trunk
+buffer 6 um from the root buffer toward the files' centre. The root buffer
+stands at the plane's east edge, some 85 um from the farthest files, and the
+trunk drives that wire itself; placed at the files' centre, as in release 1.3,
+it left the wire to the root buffer, and with the spares' tree five files could
+not be clocked early enough.
 Each file has a buffer beside its clock pins, and the stage chooses its tap and
 its size by the arrival that the file then reads. The flow checks every file on
 FF arrivals against the registers' mean, at the clock tree stage, and stops when
-one lies outside 24.8 +/- 5 ps. Extracted wires move it a little: the routed
-plane reads 30.8 ps at FF (mean over the files), which only adds hold margin.
-The offset grows at SS with the same buffers (56.7 ps in the routed plane), and
+one lies outside the planned offset +/- 5 ps. Extracted wires move it a little: the routed
+plane of release 1.3 read 30.8 ps at FF (mean over the files), which only adds
+hold margin. The offset grows at SS with the same buffers (56.7 ps in that
+plane), and
 setup into the files is timed there with the offset as built. Read data then launches earlier, which helps the paths out
 of the files. The count forward loop runs from register to register and keeps
 its timing. All four plane copies share the offset, because they share one

@@ -72,3 +72,7 @@ spare-top,kanoite_spr,final,25.5,0.0,8.70,0,0,42883,9b59a2b
 spare-eco-plane,kanoite_plane,final,9.2,0.0,13.40,0,0,4852,9b59a2b
 metal-1,kanoite_spr,final,-27.1,-50.3,8.70,0,0,42883,0d5e154
 metal-2,kanoite_spr,final,-170.6,-212.0,8.70,0,0,42883,0d5e154-dirty
+spare-plane-2,kanoite_plane,final,19.4,0.0,11.40,0,0,4837,6b5e832
+so-plane-2,kanoite_plane,signoff,21.3,0.0,13.64,0,0,4837,6b5e832
+spare-top-3,kanoite_spr,globalroute,-13.3,not run,-3.00,4017,not run,not kept,6b5e832
+grade-spare-1,kanoite_plane,cts,not run,not run,not run,not run,not run,not kept,6b5e832

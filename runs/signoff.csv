@@ -1,18 +1,18 @@
 name,figure,value
 kanoite_plane,bench_cells_per_kcycle,1000
 kanoite_plane,bench_cycles,4475
-kanoite_plane,cell_area_um2,1883.09
+kanoite_plane,cell_area_um2,1947.1
 kanoite_plane,core_area_um2,8886.83
 kanoite_plane,die_area_um2,8942.4
 kanoite_plane,excepted_endpoints,0
 kanoite_plane,exceptions,2
-kanoite_plane,hold_slack_ns,0.0025
+kanoite_plane,hold_slack_ns,0.013636
 kanoite_plane,period_ns,0.8888
-kanoite_plane,power_mw,82.9106
-kanoite_plane,setup_slack_ns,0.082718
+kanoite_plane,power_mw,83.1105
+kanoite_plane,setup_slack_ns,0.021304
 kanoite_plane,synth_cells,9307
 kanoite_plane,timed_endpoints,13390
-kanoite_plane,wire_length_um,135573
+kanoite_plane,wire_length_um,132055
 kanoite_plane_1200,bench_cells_per_kcycle,1000
 kanoite_plane_1200,bench_cycles,4475
 kanoite_plane_1200,cell_area_um2,1959.44

@@ -67,7 +67,8 @@ the plane's east edge to the root buffer, and a file 85 um away read its clock
 Two further trials failed the check again (two files each) and were dropped: the
 trunk 12 um from the root toward the files, and M5 pairs every 2.7 um, which
 changed the placement. The grade's plane, on its own tree, missed the check in
-every run of this series (one to six files, down to 23.0 ps against 29.5 ps),
+every run of this series (one to six files, down to 23.0 ps against 29.5 ps;
+with the trunk of spare-plane-2, one file 0.3 ps outside, run grade-spare-1),
 so the grade was not laid out further.
 
 Plane sign-off
@@ -90,16 +91,39 @@ The drop stands at the root buffer and the trunk beside it, on the plane's east
 edge, where release 1.3's grid already read 0.997% of the 1.0% share. A trial
 in a scratch folder with a ``BUFx16f`` trunk in place of the ``BUFx24`` (t1)
 met the file offset (within 2.3 ps of 28.4 ps) and read 1.22% at the same
-root buffer (``--only ir``), still over the share; it is not in the flow. The
-equivalence, gate-level simulation, mutation and coverage checks passed with the
-spares. The record fails because the spares moved the main figures, which a run
-with ``--record`` renews once the level is closed.
+root buffer (``--only ir``), still over the share. A second (t2) put the
+``BUFx16f`` 6 um from the root buffer toward the files' centre: every file
+within 4.8 ps of the planned 29.7 ps, and 0.978% on VDD and 0.932% on VSS, the
+worst at a file's clock buffer (``--only ir``). The flow takes it, and the
+plane built so is run spare-plane-2: setup +19.4 ps at SS and hold +11.4 ps at
+FF in the flow, the same figures as t2.
+
+::
+
+   drop/VDD: 0.97771 % (at most 1), 6.84 mV at file_clock_9 (77.922, 83.7)
+   drop/VSS: 0.93171 % (at most 1), 6.52 mV at file_clock_9 (77.922, 83.97)
+
+In so-plane-1 the equivalence, gate-level simulation, mutation and coverage
+checks passed with the spares. The record failed because the spares moved the
+main figures.
+
+so-plane-2, a whole run with ``--record`` on spare-plane-2 (commit 6b5e832;
+peak 6.0 GB, 1,016 s), passed every check and renewed the plane's rows of
+``runs/signoff.csv``:
+
+::
+
+   PASS  ir           2 of 2 items passed, 758 s
+   PASS  mutants      2 of 2 items passed, 1008 s
+   figures: ... cell_area_um2=1947.1 wire_length_um=1.3205e+05 power_mw=83.111 period_ns=0.8888
+            setup_slack_ns=0.021304 hold_slack_ns=0.013636 ...
+   SIGNOFF PASS kanoite_plane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Top, ECO and metal-only fix
 ---------------------------
 
-The top took 34 clusters (510 cells, 1.32% of 38,549 cells), every cell within
-20 um. It routed with 0 design rule violations, setup +25.5 ps at SS and hold
+spare-top was built on the plane before its trunk change. The top took 34
+clusters (510 cells, 1.32% of 38,549 cells), every cell within 20 um. It routed with 0 design rule violations, setup +25.5 ps at SS and hold
 +8.7 ps at FF in the flow. Flat timing met all 76 sections, and the clock-to-output
 check read 2,228 pins in four copies, least 39.2 ps against 31.0 ps. The ECO
 plane added 165 cells, removed 61, changed 24 and moved 3, and kept its spares
@@ -140,6 +164,14 @@ A closer reach over the configuration unit (9 um) gave it three clusters, but
 that top's global route overflowed after repair (5,093) and the trial was
 dropped.
 
+spare-top-3, the top on spare-plane-2's views, overflowed in global routing
+after repair too (4,017 gcell edges, 7,903 buffers), as spare-top-1 and the
+9 um trial had. The overflow lies west of the sequence macro, from the spine's
+west edge over the west planes (x 90 to 120 um, y 100 to 140 um), mostly
+horizontal. Clusters stand in that channel in every top of the series, and the
+planner found no cover without them. The ECO levels and metal-1 and metal-2
+above are built on spare-top and its planes.
+
 Pictures
 --------
 
@@ -162,10 +194,12 @@ Summary
 =========================  ===============================  ===============================
 Level                      Spares                           Result
 =========================  ===============================  ===============================
-Plane                      15 clusters, 225 cells, 1.86%    routed; sign-off fails IR (1.52%)
-                           of 12,116, worst 15.96 um        and the record
-Top                        34 clusters, 510 cells, 1.32%    routed; flat timing and
-                           of 38,549                        clock-to-output met
+Plane                      15 clusters, 225 cells, 1.85%    SIGNOFF PASS (so-plane-2)
+                           of 12,134, worst 15.96 um
+Top                        34 clusters, 510 cells, 1.32%    routed on the earlier plane;
+                           of 38,549                        flat timing and clock-to-output
+                                                            met; on spare-plane-2 global
+                                                            route overflows
 ECO plane                  15 clusters, 1.83% of 12,319,    routed
                            worst 18.39 um
 ECO top                    as the top                       the top byte for byte
