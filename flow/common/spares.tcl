@@ -166,9 +166,14 @@ set_dont_touch [get_nets $kept_nets]
 puts "flow: $clusters spare clusters of $cluster_cells cells placed fixed, [expr {$clusters * $cluster_cells}] cells beside\
     $cells placed"
 
-# Spread the cells again around the fixed clusters, from where they stand
-# Timing-driven placement would buffer again, which leaves the ports that repair buffers with loads of their own.
-global_placement -incremental -density $place_density
+# Spread the cells again around the fixed clusters, from where they stand. A level that sets spare_spread_timing
+# spreads them by timing too, as its global placement did, and keeps none of the placer's virtual buffering, which
+# would leave the ports that repair buffers with loads of their own; the others spread by wirelength alone.
+if {[info exists spare_spread_timing] && $spare_spread_timing} {
+    global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
+} else {
+    global_placement -incremental -density $place_density
+}
 estimate_parasitics -placement
 report_utilization
 report_stage spares

@@ -192,6 +192,10 @@ set line_skew_bound 8.0
 # placed to 37,700 routed in release 1.3, so the share is planned on 1.31 times the placed cells.
 set spare_share {1.0 2.0}
 set spare_growth 1.31
+# The spread after the spares is timing-driven, as the global placement is: by wirelength alone it left a global
+# route overflow of 4,017 west of the sequence macro on the plane with spares (run spare-top-3), and by timing none
+# (run spare-top-4)
+set spare_spread_timing 1
 set spare_reach 20.0
 set spare_reach_data 19.0
 set spare_reach_control 15.0
