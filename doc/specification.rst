@@ -1023,8 +1023,11 @@ The grade's spine answers a command to a plane address that holds no register
 with the error bit of the response, as every build already does for a spine
 address (Kanoite-SPR interface, Plane registers). A plane answers every local
 address, with 0 for a spare one, so the planes cannot report it. The spine
-decodes the plane map itself from the command's address, and the error bit of
-a broadcast therefore does not wait for or depend on the planes' read data. The
+decodes the plane map itself from the address that it sent the planes, which
+its register ``cfg_addr`` holds from the start of the access to its end, when
+the response leaves; the error bit of a broadcast therefore does not wait for or
+depend on the planes' read data. A spine address is answered in the cycle that
+it starts, so its decode still reads the command's address. The
 change is ``eco/fix_rtl.patch`` in the spine's configuration unit, applied after
 the link-weight patches, so the grade's sources are the RTL with
 ``eco/rtl.patch`` and ``eco/fix_rtl.patch``. The frozen build, whose plane map
@@ -1059,12 +1062,16 @@ plane's decode, two gates more than the AND that it replaces. That gives 22
 two-input gates and no register. At 128 or 384 destinations each of the two
 compares takes one gate more.
 
-The decode lies on the path from the command's beat select to the response
-register and its ring, beside the spine's own address decode. Its longest
-branch, from a[1:0] through the low bits of the middle ranges, the two joins and
-the select, is nine gate levels deep. At some 25 ps a level at SS that is under
-250 ps, far inside the 833.3 ps period, and the grade's sign-off timing covers
-the path as it covers every other.
+The decode starts at the ``cfg_addr`` register, not behind the command's beat
+select, so it runs beside the response's path and joins it at the select, one
+gate, which is the only gate that the fix adds to the path from the beat select
+to the response register and its ring. The decode's longest branch, from a[1:0]
+through the low bits of the middle ranges and the two joins, is eight gate
+levels deep. At some 25 ps a level at SS that is about 200 ps from a register
+output, and the grade's sign-off timing covers the path as it covers every
+other. A first form that decoded the command's address put the whole decode on
+the response's path, and the metal-only fix below missed setup by 170.6 ps that
+way (run metal-2).
 
 Metal-only fix
 ~~~~~~~~~~~~~~
@@ -1075,31 +1082,35 @@ moved or resized, the fill and every base layer stay, and wires and vias change
 on M1 to M4 and V1 to V3 alone. Its level is ``kanoite_spr_metal``, with the
 ECO plane unchanged in every copy.
 
-The fix joins the response where the configuration unit's ring of seven
+The fix reads the plane address at the inverted outputs of the ``cfg_addr``
+register, and the response where the configuration unit's ring of seven
 responses takes it, inverted: the error bit (bit 51 of a packed response) and
-the address bits 0 to 11 and 15 (bits 32 to 43 and 47). Every ring entry takes
-the error bit from one net, which also feeds the output register's bypass. The
-gate that drives that net moves onto a net of its own, and the fix's last gate
-takes over the old net with all its loads:
+the address bit 15 (bit 47), which tells a plane address from a spine one.
+Every ring entry takes the error bit from one net, driven by an inverter whose
+input also feeds the output register's bypass. The fix's last gates take over
+both nets' loads, and the inverter moves onto a net of its own, which the fix
+reads:
 
 .. code-block:: text
 
-   fixed_inverted = error_inverted & (a15 | plane_hit(a11..a0))
+   true  = error | b15 & ~plane_hit(a11..a0)            (bypass)
+   fixed = error_inverted & (~b15 | plane_hit(a11..a0))  (ring)
 
-with a = ~address_inverted. With b the inverted address bits this is
-~b15 | b10 (~b11 | b9 b8) | ~b10 ~b9 b11 b8 b7 b6 b3 (b2 (b5 | b4) | b5 b4 b1 b0),
-which ``eco/metal_fix.txt`` builds from 20 gates in five levels, balanced to the
-cells of three clusters. The ring takes the bit from an inverter, whose input
-also feeds the output register's bypass, so a 21st gate, an inverter, gives the
-fixed bit to the bypass. A gate takes a spare of its own function, or one that
-serves it with an input tied by its cluster's tie cells: an AND-OR or an OR-AND
-with one input tied serves as an AND or an OR, and a NAND, NOR or XOR as an
-inverter. Each gate takes the free cell nearest the places of its inputs, and a
-cell that a later gate can take alone is left to it.
+where b15 is the response's address bit 15 inverted and a the ``cfg_addr``
+register. With p its inverted outputs, plane_hit is
+p10 (~p11 | p9 p8) | ~p10 ~p9 p11 p8 p7 p6 p3 (p2 (p5 | p4) | p5 p4 p1 p0),
+which ``eco/metal_fix.txt`` builds from 20 gates. The response's path gains
+only the last gate of each polarity: an AND-OR for the bypass and an AND for
+the ring. A gate takes a spare of its own function, or one that serves it
+with an input tied by its cluster's tie cells: an AND-OR or an OR-AND with one
+input tied serves as an AND or an OR, and a NAND, NOR or XOR as an inverter.
+Each gate takes the free cell nearest the places of its inputs, and a cell that
+a later gate can take alone is left to it. The stage times each assignment that
+it tries on placement wires and keeps the best.
 
-Only the nets whose pins change are routed again: the fix's own nets, the error
-net and the net that the moved gate now drives, the address nets that gain a
-load, and the tie nets of the clusters used. They keep to M2 to M4, and every
+Only the nets whose pins change are routed again: the fix's own nets, the two
+error nets and the net that the moved inverter now drives, the register outputs
+and the address net that gain a load, and the tie nets of the clusters used. They keep to M2 to M4, and every
 other net is held where it lies while they are routed, since the router would
 otherwise move a neighbour's wires, on any layer, to make way. The stage stops
 if a cell moved or changed, if a rerouted net reaches M5 or if a routing

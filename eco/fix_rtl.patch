@@ -1,6 +1,6 @@
 --- a/rtl/kanoite_config.sv
 +++ b/rtl/kanoite_config.sv
-@@ -142,6 +142,24 @@
+@@ -142,6 +142,27 @@
  
    assign spine_write = start & spine & write;
  
@@ -15,7 +15,10 @@
 +  logic [11:0] plane_address;
 +  logic        plane_hit;
 +
-+  assign plane_address = address[11:0];
++  // A plane's response leaves in the access phase, and cfg_addr holds the address
++  // that the planes were sent from the start of the access to its end, so the map
++  // reads the register, a cycle ahead of the response and off its path.
++  assign plane_address = cfg_addr;
 +  assign plane_hit = plane_address < 12'(DEST_ENTRIES)
 +                   || (plane_address >= PLANE_OVERFLOW && plane_address <= PLANE_WEIGHT_LAST)
 +                   || plane_address[11:2] == PLANE_CREDIT_GROUP
@@ -25,7 +28,7 @@
    always_ff @(posedge clk) begin
      if (rst_spine) begin
        hold_limit <= 16'(HOLD_LIMIT);
-@@ -245,7 +263,7 @@
+@@ -245,7 +266,7 @@
  
    always_comb begin
      response.write = write;

@@ -25,7 +25,7 @@ $(METAL_TOP)/final/inputs.stamp: $(METAL_TOP)/start/kanoite_spr.odb eco/metal_fi
 
 $(METAL_TOP)/final/kanoite_spr.odb: $(METAL_TOP)/final/inputs.stamp
 	$(call run_stage,kanoite_spr,$(METAL_TOP),final,flow/eco/metal.tcl,$(METAL_ENV) $(ROUTE_ENV))
-	@grep -h '^flow: \(ECO top\|the error\|the fix\|spare cluster\|fix gate\|no cell\|fixed top\|.* nets to route\)' \
+	@grep -h '^flow: \(ECO top\|the error\|clusters\|pass\|fix gate\|no cell\|fixed top\|fixed path\|.* nets to route\)' \
 	    $(METAL_TOP)/final/final.log
 
 $(METAL_TOP)/final/kanoite_spr.def $(METAL_TOP)/final/kanoite_spr.v $(METAL_TOP)/final/kanoite_spr.spef: \

@@ -1,41 +1,39 @@
 # Plane address error fix, as gates for the spare cells
 #
-# The gates read the response's address and error bit, both inverted, where the configuration unit's ring of
-# responses takes them, and drive the new error bit, inverted:
+# The fix's RTL reads the plane address that the register cfg_addr sent to the planes, which holds through the
+# access, so the gates decode it one cycle early, off the response's path. They read it inverted, at the
+# register's output, and drive the response's error bit in both polarities:
 #
-#   fixed_inverted = error_inverted & (address[15] | plane_hit)
+#   true  = error_true | b15 & ~plane_hit          (the output register's bypass)
+#   fixed = error_inverted & (~b15 | plane_hit)    (the ring of responses, which holds the bit inverted)
 #
-# where address = ~address_inverted and plane_hit is the plane map of the fix's RTL patch at DEST_ENTRIES 256:
-# local address below 0x100, 0x600 to 0x604, 0x610 to 0x613, 0x620 to 0x623, or 0x800 to 0xBFF. With b the
-# inverted address bits, address[15] | plane_hit is
+# where b15 is the response's address bit 15 inverted, so that b15 marks a plane address, and plane_hit is the
+# plane map of the fix's RTL patch at DEST_ENTRIES 256: local address below 0x100, 0x600 to 0x604, 0x610 to
+# 0x613, 0x620 to 0x623, or 0x800 to 0xBFF. With p the inverted plane address bits, plane_hit is
 #
-#   ~b15 | b10 & (~b11 | b9 b8) | ~b10 ~b9 b11 b8 b7 b6 b3 (b2 (b5 | b4) | b5 b4 b1 b0)
+#   p10 & (~p11 | p9 p8) | ~p10 ~p9 p11 p8 p7 p6 p3 (p2 (p5 | p4) | p5 p4 p1 p0)
 #
-# The ring takes the bit inverted, and the output register's bypass takes it from the inverter's input, so the
-# gate named true gives the fixed bit to the bypass as well.
-#
-# The terms are balanced to five gate levels and to the cells of three clusters. Each line gives the gate, its
-# function and its inputs in pin order; b<N> is address_inverted[N], error is error_inverted, the gate named
-# fixed drives fixed_inverted, and the gate named true drives its complement. Functions: inv, and, or, nand,
-# nor, ao21 (in0 & in1 | in2) and oa21 ((in0 | in1) & in2).
-i15   inv   b15
-i11   inv   b11
-i9    inv   b9
-i8    inv   b8
-k1    nor   b10 b9
-k2    and   b11 b8
-k3    and   b7 b6
-u     or    b5 b4
-w1    and   b5 b4
-w2    and   b1 b0
-m98   nor   i9 i8
-w     and   w1 w2
+# The error bit joins at the last gate of each polarity, so that the fix adds one gate to the response's path.
+# Each line gives the gate, its function and its inputs in pin order; p<N> is the register's inverted output N,
+# b15 the response's address bit 15 inverted, etrue the error bit and error its inverse, which the ring took.
+# The gate named true drives the bypass, and the gate named fixed drives the ring. Functions: inv, and, or, nand,
+# nor, ao21 (in0 & in1 | in2) and oa21 ((in0 | in1) & in2). The low term is written
+# (p5 | p4) & (p2 | p5 p4 p1 p0), which equals it.
+i11   inv   p11
+m98   and   p9 p8
+q1    oa21  i11 m98 p10
+k1    nor   p10 p9
+k2    and   p11 p8
+k3    and   p7 p6
 x1    nand  k1 k2
-x2    nand  k3 b3
-n2    or    i11 m98
-t     ao21  b2 u w
+x2    nand  k3 p3
 h     nor   x1 x2
-o1    ao21  b10 n2 i15
-ht    and   h t
-fixed oa21  o1 ht error
-true  inv   fixed
+w1    and   p5 p4
+w2    and   p1 p0
+y     ao21  w1 w2 p2
+t     oa21  p5 p4 y
+hit   ao21  h t q1
+nhit  inv   hit
+true  ao21  b15 nhit etrue
+i15   inv   b15
+fixed oa21  i15 hit error

@@ -12,13 +12,16 @@ set dbu [$tech getDbUnitsPerMicron]
 set reports [stage_reports final]
 source_eco_hook
 
-# The fix joins the response's error bit and address bits where the configuration unit's ring of seven entries
-# takes them (bits 51 and 32 to 47 of a packed response), and its wires stay on M1 to M4
+# The fix joins the response's error bit and its address bit 15 where the configuration unit's ring of seven
+# entries takes them (bits 51 and 47 of a packed response), reads the plane address from the inverted outputs of
+# the register that sends it to the planes, and keeps its wires on M1 to M4
 set metal_register {u_spine.u_config.gen_ring[%d].entry_inverted[%d]$_DFF_P_}
 set metal_ring 7
 set metal_error_bit 51
 set metal_address_base 32
-set metal_address_bits {0 1 2 3 4 5 6 7 8 9 10 11 15}
+set metal_address_bits {15}
+set metal_plane_register {u_spine.u_config.cfg_addr[%d]$_DFFE_PP_}
+set metal_plane_bits {0 1 2 3 4 5 6 7 8 9 10 11}
 set metal_layers {M1 M2 M3 M4}
 set start [cell_record]
 set start_slack [eco_slack $reports]
@@ -92,10 +95,20 @@ set true_loads [lmap iterm [$true_net getITerms] {
 if {![llength $true_loads]} { error "the error bit [$true_net getName] has no load but the ring's inverter" }
 puts "flow: the error bit also reaches [join [lmap iterm $true_loads {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] {, }]"
-set address_nets [dict create]
+# The fix's inputs by the names of its gate table: b<N> the response's address bit N inverted, p<N> the plane
+# address bit N inverted at its register's output, and etrue the error bit itself, which the bypass took
+set input_nets [dict create etrue $true_net]
 foreach bit $metal_address_bits {
     lassign [data_root [format $entry_format 0 [expr {$metal_address_base + $bit}]]] net
-    dict set address_nets $bit $net
+    dict set input_nets b$bit $net
+}
+foreach bit $metal_plane_bits {
+    set register [format $metal_plane_register $bit]
+    set inst [$block findInst $register]
+    if {$inst eq "NULL"} { error "no register $register" }
+    set iterm [$inst findITerm QN]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "the register $register has no inverted output" }
+    dict set input_nets p$bit [$iterm getNet]
 }
 
 # Read the fix's gates, in order from the inputs
@@ -140,7 +153,7 @@ proc net_driver {net} {
     error "[$net getName] has no driver"
 }
 set places [dict create error [place_of $error_driver]]
-dict for {bit net} $address_nets { dict set places b$bit [place_of [net_driver $net]] }
+dict for {name net} $input_nets { dict set places $name [place_of [net_driver $net]] }
 set loads {}
 foreach iterm [$error_net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads [place_of $iterm] }
@@ -257,7 +270,7 @@ proc wire_fix {assigned} {
     $::error_driver disconnect
     $::error_driver connect $old_error
     set nets [dict create error $old_error]
-    dict for {bit net} $::address_nets { dict set nets b$bit $net }
+    dict for {name net} $::input_nets { dict set nets $name $net }
     foreach item $assigned {
         set name [lindex $item 0]
         if {$name eq "fixed"} {
@@ -330,21 +343,97 @@ foreach number [lsort -unique [concat {*}$sets]] {
     }
     dict for {role inst} [dict get $clusters $number] { $inst setDoNotTouch 0 }
 }
+# Least setup slack of the paths that the fix makes or loads, with the fix wired in and timed on placement wires:
+# at the outputs of its gates named true and fixed, through which every path of the fix runs, and at the drivers
+# of the nets that it reads, whose other paths the new loads slow (the plane address register drives the planes)
+set read_pins [lmap net [dict values $input_nets] {
+    set driver [net_driver $net]
+    string cat [escaped [[$driver getInst] getName]] / [[$driver getMTerm] getName]
+}]
+proc fix_slack {assigned} {
+    set undo [wire_fix $assigned]
+    estimate_parasitics -placement
+    set pins $::read_pins
+    foreach item $assigned {
+        if {[lindex $item 0] in {true fixed}} { lappend pins [escaped [[lindex $item 1] getName]]/Y }
+    }
+    set least ""
+    foreach pin $pins {
+        set slack [get_property [get_pins $pin] slack_max]
+        if {$least eq "" || $slack < $least} { set least $slack }
+    }
+    unwire $undo
+    return $least
+}
+
 set best ""
 foreach chosen $sets {
     foreach order {forward backward} {
         set assigned [assign_cells $chosen $order]
         if {![llength $assigned]} continue
-        set undo [wire_fix $assigned]
-        estimate_parasitics -placement
-        set slack [worst_slack -max]
-        unwire $undo
-        puts [format "flow: clusters %s, gates taken %s: worst setup %.1f ps on placement wires" \
+        set slack [fix_slack $assigned]
+        puts [format "flow: clusters %s, gates taken %s: least setup slack %.1f ps by the fix on placement wires" \
             [join [lmap number $chosen { string cat c $number }] {, }] $order $slack]
         if {$best eq "" || $slack > [lindex $best 0]} { set best [list $slack $chosen $assigned] }
     }
 }
 lassign $best slack chosen assigned
+
+# Then by timing: each gate in turn moves to a free cell of the clusters tried that can serve it, or swaps cells
+# with another gate where each can serve the other's function, and a change stays where it raises the least slack
+# by the fix by more than 0.1 ps. Passes repeat until one changes nothing, at most four.
+set pool [lsort -unique [concat {*}$sets]]
+proc role_pins {function role} {
+    foreach {option pins} [dict get $::options $function] {
+        if {$option eq $role} { return $pins }
+    }
+    return ""
+}
+proc role_of {inst} {
+    regexp {^spare_c(\d+)_(\w+)$} [$inst getName] -> number role
+    return [list $number $role]
+}
+set functions [dict create]
+foreach gate $gates { dict set functions [lindex $gate 0] [lindex $gate 1] }
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set changes 0
+    for {set g 0} {$g < [llength $assigned]} {incr g} {
+        set item [lindex $assigned $g]
+        lassign $item name inst number pins inputs
+        lassign [role_of $inst] - role
+        set function [dict get $functions $name]
+        set holder [dict create]
+        for {set j 0} {$j < [llength $assigned]} {incr j} { dict set holder [[lindex $assigned $j 1] getName] $j }
+        set best_trial ""
+        foreach other_number $pool {
+            foreach {other_role other_pins} [dict get $options $function] {
+                if {![dict exists $clusters $other_number $other_role]} continue
+                set other [dict get $clusters $other_number $other_role]
+                if {$other eq $inst} continue
+                set trial [lreplace $assigned $g $g [list $name $other $other_number $other_pins $inputs]]
+                if {[dict exists $holder [$other getName]]} {
+                    set j [dict get $holder [$other getName]]
+                    lassign [lindex $assigned $j] other_name - - - other_inputs
+                    set swapped_pins [role_pins [dict get $functions $other_name] $role]
+                    if {$swapped_pins eq ""} continue
+                    set trial [lreplace $trial $j $j [list $other_name $inst $number $swapped_pins $other_inputs]]
+                }
+                set trial_slack [fix_slack $trial]
+                if {$trial_slack > $slack + 0.1 && ($best_trial eq "" || $trial_slack > [lindex $best_trial 0])} {
+                    set best_trial [list $trial_slack $trial]
+                }
+            }
+        }
+        if {$best_trial ne ""} {
+            lassign $best_trial slack assigned
+            incr changes
+        }
+    }
+    puts [format "flow: pass %d by timing changed %d gates: least setup slack %.1f ps by the fix on placement wires" \
+        $pass $changes $slack]
+    if {!$changes} break
+}
+set chosen [lsort -unique [lmap item $assigned { lindex $item 2 }]]
 foreach item $assigned {
     puts [format "flow: fix gate %s is %s" [lindex $item 0] [[lindex $item 1] getName]]
 }
@@ -432,4 +521,25 @@ report_stage final
 write_verilog -remove_cells [list $tap_master] [stage_file final v]
 set slack [dict create setup [worst_slack -max] tns [total_negative_slack -max] hold [worst_slack -min]]
 puts "flow: fixed top [format_slack $slack]"
+
+# The fixed paths at each corner: the worst setup and hold path through each of the fix's last gates
+set fix_report $reports/fix_paths.rpt
+file delete $fix_report
+foreach item $assigned {
+    set name [lindex $item 0]
+    if {$name ni {true fixed}} continue
+    set pin [get_pins [escaped [[lindex $item 1] getName]]/Y]
+    foreach corner {SS FF} {
+        foreach delay {max min} {
+            report_checks -through $pin -corner $corner -path_delay $delay -fields {slew cap fanout} >> $fix_report
+            set file [open $fix_report]
+            set text [read $file]
+            close $file
+            set found [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text]
+            if {![llength $found]} { error "no slack for the fix's gate $name at $corner in $fix_report" }
+            puts [format "flow: fixed path through %s (%s) at %s: %s slack %.1f ps" $name \
+                [[lindex $item 1] getName] $corner [expr {$delay eq "max" ? "setup" : "hold"}] [lindex $found end-1]]
+        }
+    }
+}
 exit
