@@ -54,3 +54,32 @@ check-footprint-negative:
 	    --negative $(FOOTPRINT_NEGATIVE)/kanoite_plane
 	$(FOOTPRINT_CHECK) --level kanoite_spr --settings $(FOOTPRINT_TOP_SETTINGS) --block-lef $(FOOTPRINT_BLOCK_LEF) \
 	    --def $(FOOTPRINT_TOP_DEF) --compare $(FOOTPRINT_RELEASED_TOP_DEF) --negative $(FOOTPRINT_NEGATIVE)/kanoite_spr
+
+# Footprint of this build against release 1.3
+# The released plane and top are built again from the release commit in a folder of their own, and the frozen
+# build's layouts must keep their outline, notch, pins, macros and wiring layers. The ECO levels keep the frozen
+# footprint (their own checks compare the ECO plane's abstract with the frozen one), and the grade's layouts are
+# compared with the frozen build's by check-footprint.
+FOOTPRINT_BASE_COMMIT ?= 4dec6be
+FOOTPRINT_BASE ?= build/release_1.3
+FOOTPRINT_BASE_BUILD := $(FOOTPRINT_BASE)/tree/build
+
+.PHONY: footprint-base check-footprint-release
+
+$(FOOTPRINT_BASE)/tree/Makefile:
+	@rm -rf $(FOOTPRINT_BASE)/tree && mkdir -p $(FOOTPRINT_BASE)/tree
+	git archive $(FOOTPRINT_BASE_COMMIT) | tar -x -C $(FOOTPRINT_BASE)/tree
+
+footprint-base: $(FOOTPRINT_BASE)/tree/Makefile
+	$(MAKE) --no-print-directory -C $(FOOTPRINT_BASE)/tree gds-top FLOW_THREADS=$(FLOW_THREADS)
+
+check-footprint-release: footprint-base
+	$(MAKE) --no-print-directory check-footprint-plane check-footprint-top \
+	    FOOTPRINT_PLANE_SETTINGS=flow/kanoite_plane/settings.tcl FOOTPRINT_TOP_SETTINGS=flow/kanoite_spr/settings.tcl \
+	    FOOTPRINT_PLANE_DEF=build/kanoite_plane/final/kanoite_plane.def \
+	    FOOTPRINT_PLANE_PLACED_DEF=build/kanoite_plane/detailplace/kanoite_plane.def \
+	    FOOTPRINT_TOP_DEF=build/kanoite_spr/final/kanoite_spr.def \
+	    FOOTPRINT_BLOCK_LEF=build/kanoite_plane/views_route/kanoite_plane.lef \
+	    FOOTPRINT_RELEASED_PLANE_DEF=$(FOOTPRINT_BASE_BUILD)/kanoite_plane/final/kanoite_plane.def \
+	    FOOTPRINT_RELEASED_PLANE_PLACED_DEF=$(FOOTPRINT_BASE_BUILD)/kanoite_plane/detailplace/kanoite_plane.def \
+	    FOOTPRINT_RELEASED_TOP_DEF=$(FOOTPRINT_BASE_BUILD)/kanoite_spr/final/kanoite_spr.def

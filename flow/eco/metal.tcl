@@ -518,7 +518,8 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [stage_file final spef]
 read_spef [stage_file final spef]
 report_stage final
-write_verilog -remove_cells [list $tap_master] [stage_file final v]
+set fill_cells [concat {*}[lmap tag {R L SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+write_verilog -remove_cells [list $tap_master {*}$fill_cells] [stage_file final v]
 set slack [dict create setup [worst_slack -max] tns [total_negative_slack -max] hold [worst_slack -min]]
 puts "flow: fixed top [format_slack $slack]"
 
