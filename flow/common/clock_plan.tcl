@@ -171,7 +171,9 @@ proc hang_file_clocks {waiting} {
     # Add a trunk a few microns from the root buffer toward the files' centre, which gives far files an early tap
     # of their own. It drives the long wire to the files itself: placed at the files' centre, it left that wire to
     # the root buffer, and with the spares' tree five files could not be clocked early enough. Right beside the
-    # root buffer, on the plane's edge, the two drew their current from one stretch of rail.
+    # root buffer, on the plane's edge, the two drew their current from one stretch of rail. A level that sets
+    # file_trunk_clock_net makes the trunk's net a clock net, so that its wire is estimated on the clock layers
+    # as the tree's nets are.
     set files [register_file_instances]
     set sum_x 0
     set sum_y 0
@@ -193,7 +195,9 @@ proc hang_file_clocks {waiting} {
         [expr {round($root_y + $step * ($centre_y - $root_y))}]
     $trunk setPlacementStatus PLACED
     [$trunk findITerm A] connect [$block findNet [lindex $earliest 0]]
-    [$trunk findITerm Y] connect [odb::dbNet_create $block file_clock_trunk_net]
+    set trunk_net [odb::dbNet_create $block file_clock_trunk_net]
+    if {[info exists ::file_trunk_clock_net] && $::file_trunk_clock_net} { $trunk_net setSigType CLOCK }
+    [$trunk findITerm Y] connect $trunk_net
     estimate_parasitics -placement
     set taps [tree_taps]
 

@@ -17,3 +17,13 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 # and after the last repair one of them stood 5.1 ps off the planned offset, past the 5 ps tolerance. Each file
 # buffer tries the 24 nearest nets that arrive in the window.
 set file_tap_tries 24
+
+# The trunk's net is made a clock net, so that its wire is estimated on the clock layers like the tree's own.
+# As a signal net its wire to the farthest bank read 20.7 ps and a 69 ps slew against 11.3 ps and 39 ps, so the
+# far files took the root's net instead, slowed each other behind its BUFx6f, and one ended 5.4 ps late.
+set file_trunk_clock_net 1
+
+# BUFx4f is left out of the file buffers. On the root's net it gave branches 4 to 7 ps longer, which raise the
+# offset, and 120 ps slews at the files' clock pins, and the taps did not settle (one file 6.2 ps off the plan).
+set file_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
