@@ -8,6 +8,11 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
+SIGNOFF_MEMORY ?= build/signoff/memory
+
+# Whole sign-off run of a level, with its peak memory and wall time in $(SIGNOFF_MEMORY)/LEVEL.txt
+signoff_whole = @mkdir -p $(SIGNOFF_MEMORY) && $(PYTHON) scripts/peak_memory.py --out $(SIGNOFF_MEMORY)/$(1).txt -- \
+    $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 include tools/tools.mk
 include flow/flow.mk
@@ -97,10 +102,10 @@ ci:
 
 # Sign-off of every level from a clean build, then the project's own checks
 signoff-plane: gds-plane views-routed-plane
-	$(SIGNOFF) run signoff/kanoite_plane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(call signoff_whole,kanoite_plane)
 
 signoff-top: signoff-plane gds-top
-	$(SIGNOFF) run signoff/kanoite_spr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(call signoff_whole,kanoite_spr)
 
 own-checks: four-state random-start check-slvt check-floorplan-plane check-floorplan-top check-floorplan-negative \
     check-floorplan-negative-top check-flow-negative check-clock-negative flat-timing flat-timing-negative scan-shift \

@@ -209,10 +209,10 @@ flat-timing-eco: $(ECO_PLANE)/final/kanoite_plane.v $(ECO_PLANE)/final/kanoite_p
 # The bench runs of both configurations read the ECO cases generated in the tree
 signoff-eco-plane: eco-plane eco-tree
 	$(MAKE) -f eco/cases.mk eco-cases ECO_TREE=$(ECO_TREE)
-	$(SIGNOFF) run signoff/kanoite_plane_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(call signoff_whole,kanoite_plane_eco)
 
 signoff-eco-top: signoff-eco-plane eco-top
-	$(SIGNOFF) run signoff/kanoite_spr_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(call signoff_whole,kanoite_spr_eco)
 
 # Reset runs on the patched RTL: the four-state run and the random start states, with their negative runs
 eco-reset-runs: eco-tree

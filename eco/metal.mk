@@ -59,7 +59,7 @@ metal-synth: $(METAL_TOP)/synth/kanoite_spr.v
 # Sign-off of the fixed top; the bench runs read the fix tree's cases
 signoff-metal: signoff-eco-top metal-top metal-synth
 	$(MAKE) fix-cases
-	$(SIGNOFF) run signoff/kanoite_spr_metal.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(call signoff_whole,kanoite_spr_metal)
 
 # The project's own checks of the fixed top
 # The scan chains and the plane copies are those of the ECO build, and the four-state and random-start runs are

@@ -68,10 +68,10 @@ grade-flat: grade-top
 # Sign-off of both levels; the bench runs read the cases generated in the fix tree
 signoff-grade-plane: grade-plane
 	$(MAKE) -f eco/cases.mk eco-cases ECO_TREE=$(FIX_TREE)
-	$(SIGNOFF) run signoff/kanoite_plane_$(GRADE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(call signoff_whole,kanoite_plane_$(GRADE))
 
 signoff-grade-top: signoff-grade-plane grade-top
-	$(SIGNOFF) run signoff/kanoite_spr_$(GRADE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(call signoff_whole,kanoite_spr_$(GRADE))
 
 signoff-grade: signoff-grade-top grade-checks
 

@@ -43,19 +43,19 @@ kanoite_plane_eco,timed_endpoints,13486
 kanoite_plane_eco,wire_length_um,136986
 kanoite_spr,bench_cells_per_kcycle,1000
 kanoite_spr,bench_cycles,4475
-kanoite_spr,cell_area_um2,6626.46
+kanoite_spr,cell_area_um2,6715.96
 kanoite_spr,core_area_um2,49442.9
 kanoite_spr,die_area_um2,49612.8
 kanoite_spr,excepted_endpoints,8
 kanoite_spr,exceptions,4
-kanoite_spr,hold_slack_ns,0.008364
+kanoite_spr,hold_slack_ns,0.005889
 kanoite_spr,max_delays_ns,0.8888
 kanoite_spr,period_ns,0.8888
-kanoite_spr,power_mw,362.927
-kanoite_spr,setup_slack_ns,0.032719
+kanoite_spr,power_mw,364.271
+kanoite_spr,setup_slack_ns,0.036623
 kanoite_spr,synth_cells,24388
 kanoite_spr,timed_endpoints,48928
-kanoite_spr,wire_length_um,303056
+kanoite_spr,wire_length_um,303083
 kanoite_spr_1200,bench_cells_per_kcycle,1000
 kanoite_spr_1200,bench_cycles,4475
 kanoite_spr_1200,cell_area_um2,6199.55
