@@ -75,14 +75,14 @@ model = ["build/eco/tree/models/fakeregfile_64x64.sv"]
 start = "build/kanoite_plane/final/kanoite_plane.def"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
 except = [
-    "_10104_", "_10114_", "_10115_", "_10116_", "_10122_", "_10123_", "_10129_", "_10130_", "_10131_",
-    "_10200_", "_10210_", "_10211_", "_10216_", "_10217_", "_10218_", "_10223_", "_10224_", "_10239_",
-    "_10240_", "_10241_", "_10301_", "_10310_", "_10311_", "_10316_", "_10317_", "_10324_", "_10325_",
-    "_10326_", "_10338_", "_10339_", "_10340_", "_10401_", "_10402_", "_10407_", "_10408_", "_10409_",
-    "_10414_", "_10415_", "_10416_", "_10434_", "_13405_", "_13406_", "_13412_", "_13419_", "_13423_",
-    "_13427_", "_13428_", "_13429_", "_13600_", "_13604_", "_13606_", "_13607_", "_13608_", "_13609_",
-    "remap2757", "remap2774", "remap2775", "remap2776", "remap2781", "remap2799", "_10312_", "rebuffer47",
-    "grant_step*", "u_config.weights*"
+    "_10114_", "_10115_", "_10116_", "_10122_", "_10123_", "_10129_", "_10130_", "_10131_", "_10137_",
+    "_10138_", "_10144_", "_10145_", "_10200_", "_10209_", "_10210_", "_10211_", "_10216_", "_10217_",
+    "_10218_", "_10223_", "_10224_", "_10239_", "_10240_", "_10241_", "_10310_", "_10311_", "_10312_",
+    "_10316_", "_10317_", "_10325_", "_10326_", "_10339_", "_10340_", "_10391_", "_10401_", "_10402_",
+    "_10407_", "_10408_", "_10409_", "_10415_", "_10416_", "_10434_", "_13405_", "_13406_", "_13412_",
+    "_13419_", "_13423_", "_13427_", "_13428_", "_13429_", "_13600_", "_13604_", "_13606_", "_13607_",
+    "_13608_", "_13609_", "remap2510", "remap2512", "remap2525", "remap2708", "remap2709", "remap2729",
+    "remap2731", "remap2732", "remap2733", "remap2736", "remap2746", "grant_step*", "u_config.weights*"
 ]
 reason = "the netlist change removes the gates of the replaced cones, places again those that keep their names under another function and hangs the new registers on the clock tree; every other cell stayed locked"
 
