@@ -414,7 +414,9 @@ README names.
        fix's tests; ``make check-fix``, ``check-fix-negative``,
        ``check-fix-fault``
      - open: the fix's runs pass on the fix tree (13 of 13) and fail without the
-       fix and with its term dropped; the seven-level clean run has not run
+       fix and with its term dropped, also with the decode from ``cfg_addr``;
+       the grade is laid out from the fix tree (grade-11); the seven-level
+       clean run has not run
    * - M2
      - The plane's least input delay on spine-driven pins was read from an older
        top (38.4 ps assumed), while the top of release 1.2 gave 34.3 ps. The
@@ -429,8 +431,9 @@ README names.
        than 31.0 ps.
      - ``make check-c2o`` with ``check-c2o-negative`` on every top, and flat
        hold at FF in every copy (``make flat-timing``)
-     - passes on the top with spares built stage by stage (spare-top): 2,228
-       pins, least 39.2 ps; the negative run fails at 60 ps; flat timing met
+     - passes on the top of spare-top-5, its ECO top and the metal-only fix:
+       2,228 pins, least 38.8 ps; the negative run fails at 60 ps; flat hold
+       at FF +1.7 ps in every copy (+1.2 ps on the ECO build)
    * - M3
      - With a tie cell for every spare input a cluster is about 35 cells, and
        the plane's 20 um coverage then needs at least 245 cells, over its 2% cap
@@ -452,9 +455,9 @@ README names.
        46 um), the ECO adds its own cells, and the spare rules are checked on
        the ECO plane too.
      - ``make check-spares-eco`` on the ECO plane
-     - passes on the ECO plane built stage by stage on the plane before its
-       trunk change: 15 whole clusters, 1.83%, worst 18.39 um, none in a
-       keep-out
+     - passes on the ECO plane of spare-eco-plane-5, built on the plane of
+       so-plane-2: 15 whole clusters, 1.84% of 12,237 cells, worst 15.96 um,
+       none in a keep-out
    * - M5
      - "A spare draws only leakage" is false for spare flops, which the tree
        clocks every cycle.
@@ -463,6 +466,8 @@ README names.
        rules hold on each level before any fix, and the fix's record lists the
        clusters it used.
      - ``make clock-report`` and ``make check-spares-eco`` on the ECO top
-     - open: the spare rules hold on the ECO top (34 clusters, 1.32%); the
-       clock report has not run on the layouts with spares
+     - passes: the spare rules hold on the ECO top (32 clusters, 1.27% of
+       37,903 cells, worst 16.91 um); the clock report on the layouts with
+       spares reads 13.0 mW of clock power on the die against 12.0 mW in
+       release 1.3, from the sign-off runs so-plane-2 and so-top-5
 

@@ -621,7 +621,10 @@ buffer 6 um from the root buffer toward the files' centre. The root buffer
 stands at the plane's east edge, some 85 um from the farthest files, and the
 trunk drives that wire itself; placed at the files' centre, as in release 1.3,
 it left the wire to the root buffer, and with the spares' tree five files could
-not be clocked early enough.
+not be clocked early enough. The grade makes the trunk's net a clock net, so
+that its wire is estimated on the clock layers like the tree's own, and leaves
+``BUFx4f`` out of the file buffers, whose long branches raised the offset. Its
+plane plans 28.1 ps and holds every file within 1.8 ps of it (run grade-11).
 Each file has a buffer beside its clock pins, and the stage chooses its tap and
 its size by the arrival that the file then reads. The flow checks every file on
 FF arrivals against the registers' mean, at the clock tree stage, and stops when
@@ -814,9 +817,12 @@ are the middle 60% of the registers that name each unit, grown by 3 um. A greedy
 cover chooses the slots, the clusters then move to nearby slots while that
 lowers the farthest cell, and where the share's cap asks for fewer, one cluster
 at a time is taken out and the others move in. The cells are then spread again
-around the fixed clusters by an incremental placement for wire length; a
-timing-driven one buffers again and leaves ports that repair buffers with loads
-of their own.
+around the fixed clusters by an incremental placement. The plane's is for wire
+length. The top's is timing-driven, as its global placement is, and keeps none
+of the placer's virtual buffering, which would leave ports that repair buffers
+with loads of their own: spread for wire length alone, the top's global route
+overflowed west of the sequence macro (4,017 gcell edges) on the plane with
+spares.
 
 No cluster stands in a macro halo or the register files' hold bands, over a
 hardened block, in the notch, in the channels between stacked plane copies, or

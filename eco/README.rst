@@ -136,11 +136,15 @@ The metal-only fix
 ------------------
 
 The fix lands on the routed top of the ECO build as a scripted stage
-(``flow/eco/metal.tcl``) that rewires spare cells and adds no cell. It reads the
-error bit and address bits of the response where the configuration unit's ring
-of responses takes them, moves the driver of the error bit onto a net of its own,
-and builds the gates of ``metal_fix.txt`` on the nearest spare clusters, whose
-last gate drives the old net with all its loads. Only the nets whose pins
+(``flow/eco/metal.tcl``) that rewires spare cells and adds no cell. It decodes
+the plane address from the inverted outputs of the ``cfg_addr`` register, as the
+fix's RTL does, and reads the response's error bit and address bit 15 where the
+configuration unit's ring of responses takes them. It builds the gates of
+``metal_fix.txt`` on the nearest spare clusters, whose last two gates drive the
+bypass's and the ring's error nets with all their loads, and moves the ring's
+old driver onto a net of its own. The gates are then moved between the free
+cells while that raises the least slack of the paths that the fix makes or
+loads, timed on placement wires. Only the nets whose pins
 changed are routed again, on M2 to M4, while every other net is held where it
 lies, and the stage stops if a cell moved or changed, if a rerouted net reaches
 M5, or if a routing violation is left. The ECO plane is used unchanged.

@@ -76,3 +76,15 @@ spare-plane-2,kanoite_plane,final,19.4,0.0,11.40,0,0,4837,6b5e832
 so-plane-2,kanoite_plane,signoff,21.3,0.0,13.64,0,0,4837,6b5e832
 spare-top-3,kanoite_spr,globalroute,-13.3,not run,-3.00,4017,not run,not kept,6b5e832
 grade-spare-1,kanoite_plane,cts,not run,not run,not run,not run,not run,not kept,6b5e832
+spare-top-4,kanoite_spr,globalroute,24.0,0.0,not run,0,not run,42854,7c6a1b2-dirty
+spare-top-5,kanoite_spr,final,28.3,0.0,5.40,0,0,42854,fcd00be
+spare-eco-plane-5,kanoite_plane,final,18.1,0.0,12.60,0,0,4850,fcd00be
+metal-3,kanoite_spr,final,22.9,0.0,8.70,0,0,42883,7c6a1b2-dirty
+metal-4,kanoite_spr,final,4.9,0.0,5.40,0,0,42854,7c6a1b2-dirty
+metal-5,kanoite_spr,final,-5.1,-5.1,5.40,0,0,42854,7c6a1b2-dirty
+metal-6,kanoite_spr,final,28.3,0.0,5.40,0,0,42854,f5e92dc
+grade-spare-2,kanoite_plane,cts,not run,not run,not run,not run,not run,not kept,1ccf355
+grade-spare-10,kanoite_plane,cts,29.2,0.0,15.05,not run,not run,not kept,1ccf355-dirty
+grade-11 plane,kanoite_plane,final,39.0,0.0,13.70,0,0,4845,946a5d1
+grade-11 top,kanoite_spr,final,27.7,0.0,7.00,0,0,42386,946a5d1
+so-top-5,kanoite_spr,signoff,36.6,0.0,5.89,0,0,42854,fcd00be

@@ -29,18 +29,18 @@ kanoite_plane_1200,timed_endpoints,13486
 kanoite_plane_1200,wire_length_um,132723
 kanoite_plane_eco,bench_cells_per_kcycle,1000
 kanoite_plane_eco,bench_cycles,4475
-kanoite_plane_eco,cell_area_um2,1898.55
+kanoite_plane_eco,cell_area_um2,1962.48
 kanoite_plane_eco,core_area_um2,8886.83
 kanoite_plane_eco,die_area_um2,8942.4
 kanoite_plane_eco,excepted_endpoints,0
 kanoite_plane_eco,exceptions,2
-kanoite_plane_eco,hold_slack_ns,0.002436
+kanoite_plane_eco,hold_slack_ns,0.013636
 kanoite_plane_eco,period_ns,0.8888
-kanoite_plane_eco,power_mw,82.9616
-kanoite_plane_eco,setup_slack_ns,0.042996
+kanoite_plane_eco,power_mw,83.1641
+kanoite_plane_eco,setup_slack_ns,0.019727
 kanoite_plane_eco,synth_cells,9382
 kanoite_plane_eco,timed_endpoints,13486
-kanoite_plane_eco,wire_length_um,136986
+kanoite_plane_eco,wire_length_um,133681
 kanoite_spr,bench_cells_per_kcycle,1000
 kanoite_spr,bench_cycles,4475
 kanoite_spr,cell_area_um2,6715.96

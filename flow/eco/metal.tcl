@@ -343,6 +343,7 @@ foreach number [lsort -unique [concat {*}$sets]] {
     }
     dict for {role inst} [dict get $clusters $number] { $inst setDoNotTouch 0 }
 }
+
 # Least setup slack of the paths that the fix makes or loads, with the fix wired in and timed on placement wires:
 # at the outputs of its gates named true and fixed, through which every path of the fix runs, and at the drivers
 # of the nets that it reads, whose other paths the new loads slow (the plane address register drives the planes)
