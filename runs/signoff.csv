@@ -15,18 +15,18 @@ kanoite_plane,timed_endpoints,13390
 kanoite_plane,wire_length_um,132055
 kanoite_plane_1200,bench_cells_per_kcycle,1000
 kanoite_plane_1200,bench_cycles,4475
-kanoite_plane_1200,cell_area_um2,1959.44
+kanoite_plane_1200,cell_area_um2,1957.45
 kanoite_plane_1200,core_area_um2,8886.83
 kanoite_plane_1200,die_area_um2,8942.4
 kanoite_plane_1200,excepted_endpoints,0
 kanoite_plane_1200,exceptions,2
-kanoite_plane_1200,hold_slack_ns,0.012876
+kanoite_plane_1200,hold_slack_ns,0.01219
 kanoite_plane_1200,period_ns,0.8333
-kanoite_plane_1200,power_mw,88.3251
-kanoite_plane_1200,setup_slack_ns,0.02376
+kanoite_plane_1200,power_mw,88.5613
+kanoite_plane_1200,setup_slack_ns,0.077281
 kanoite_plane_1200,synth_cells,9383
 kanoite_plane_1200,timed_endpoints,13486
-kanoite_plane_1200,wire_length_um,132723
+kanoite_plane_1200,wire_length_um,130362
 kanoite_plane_eco,bench_cells_per_kcycle,1000
 kanoite_plane_eco,bench_cycles,4475
 kanoite_plane_eco,cell_area_um2,1962.48
@@ -73,16 +73,16 @@ kanoite_spr_1200,timed_endpoints,48928
 kanoite_spr_1200,wire_length_um,302707
 kanoite_spr_eco,bench_cells_per_kcycle,1000
 kanoite_spr_eco,bench_cycles,4475
-kanoite_spr_eco,cell_area_um2,6626.46
+kanoite_spr_eco,cell_area_um2,6715.96
 kanoite_spr_eco,core_area_um2,49442.9
 kanoite_spr_eco,die_area_um2,49612.8
 kanoite_spr_eco,excepted_endpoints,8
 kanoite_spr_eco,exceptions,4
-kanoite_spr_eco,hold_slack_ns,0.008364
+kanoite_spr_eco,hold_slack_ns,0.005889
 kanoite_spr_eco,max_delays_ns,0.8888
 kanoite_spr_eco,period_ns,0.8888
-kanoite_spr_eco,power_mw,363.131
-kanoite_spr_eco,setup_slack_ns,0.032719
+kanoite_spr_eco,power_mw,364.485
+kanoite_spr_eco,setup_slack_ns,0.036623
 kanoite_spr_eco,synth_cells,24388
 kanoite_spr_eco,timed_endpoints,48928
-kanoite_spr_eco,wire_length_um,303056
+kanoite_spr_eco,wire_length_um,303083
