@@ -88,3 +88,9 @@ grade-spare-10,kanoite_plane,cts,29.2,0.0,15.05,not run,not run,not kept,1ccf355
 grade-11 plane,kanoite_plane,final,39.0,0.0,13.70,0,0,4845,946a5d1
 grade-11 top,kanoite_spr,final,27.7,0.0,7.00,0,0,42386,946a5d1
 so-top-5,kanoite_spr,signoff,36.6,0.0,5.89,0,0,42854,fcd00be
+so-eco-plane-5,kanoite_plane,signoff,not kept,not kept,not kept,0,0,4850,61553e6
+so-eco-plane-6,kanoite_plane,signoff,19.7,0.0,13.64,0,0,4850,03b542a
+so-eco-top-5,kanoite_spr,signoff,36.6,0.0,5.89,0,0,42854,03b542a
+so-grade-plane-1,kanoite_plane,signoff,77.3,0.0,12.19,0,0,4845,03b542a
+so-metal-1,kanoite_spr,signoff (not ended),not kept,not kept,not kept,not kept,not kept,42854,0e58cc2-dirty
+so-grade-top-1,kanoite_spr,signoff (not ended),not kept,not kept,not kept,not kept,not kept,42386,0e58cc2-dirty
