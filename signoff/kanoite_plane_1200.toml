@@ -30,13 +30,15 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by place after synthesis"
 
 # Spine interface: the spine registers both ends and keeps 55% of the cycle, 458.3 ps at 833.3 ps. The inputs
-# from spine registers arrive 4 ps after the mean at the least, as derived on the grade's routed top (Budgets,
-# Spine-plane ports); the test inputs, the credits and the outputs keep 0.
+# from spine registers arrive 1.0 ps after the mean at the least, as at 888.8 ps: the least clock-to-output of
+# their SDFHx1 flops at FF by the Liberty bound, 31.2 ps after the early derate, less the 30 ps of skew that the
+# top allows between the spine's registers and a plane's (Budgets, Spine-plane ports). The test inputs, the
+# credits and the outputs keep 0.
 [[timing.port]]
 name = ["rst_n", "lkp_valid", "lkp_dest*", "gnt_valid", "gnt_hit", "gnt_link*", "gnt_halve", "cel_data*",
         "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.004, 0.4583]
+input_ns = [0.001, 0.4583]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -44,7 +46,7 @@ load_ff = 5.0
 name = ["rst_n", "lkp_valid", "lkp_dest*", "gnt_valid", "gnt_hit", "gnt_link*", "gnt_halve", "cel_data*",
         "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["shift"]
-input_ns = [0.004, 2.0]
+input_ns = [0.001, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -27,13 +27,14 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by place after synthesis"
 
 # Spine interface: the spine registers both ends and keeps 55% of the cycle. The inputs from spine registers
-# arrive 8 ps after the mean at the least (Budgets, Spine-plane ports); the test inputs, the credits and the
-# outputs keep 0.
+# arrive 1.0 ps after the mean at the least: the least clock-to-output of their SDFHx1 flops at FF by the
+# Liberty bound, 31.2 ps after the early derate, less the 30 ps of skew that the top allows between the spine's
+# registers and a plane's (Budgets, Spine-plane ports). The test inputs, the credits and the outputs keep 0.
 [[timing.port]]
 name = ["rst_n", "lkp_valid", "lkp_dest*", "gnt_valid", "gnt_hit", "gnt_link*", "gnt_halve", "cel_data*",
         "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.008, 0.4888]
+input_ns = [0.001, 0.4888]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -41,7 +42,7 @@ load_ff = 5.0
 name = ["rst_n", "lkp_valid", "lkp_dest*", "gnt_valid", "gnt_hit", "gnt_link*", "gnt_halve", "cel_data*",
         "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["shift"]
-input_ns = [0.008, 2.0]
+input_ns = [0.001, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
