@@ -94,3 +94,6 @@ so-eco-top-5,kanoite_spr,signoff,36.6,0.0,5.89,0,0,42854,03b542a
 so-grade-plane-1,kanoite_plane,signoff,77.3,0.0,12.19,0,0,4845,03b542a
 so-metal-1,kanoite_spr,signoff (not ended),not kept,not kept,not kept,not kept,not kept,42854,0e58cc2-dirty
 so-grade-top-1,kanoite_spr,signoff (not ended),not kept,not kept,not kept,not kept,not kept,42386,0e58cc2-dirty
+budget-plane,kanoite_plane,signoff --only timing,21.3,0.0,13.64,0,not run,4834,4f8bfe3
+budget-eco-plane,kanoite_plane,signoff --only timing,19.7,0.0,13.64,0,not run,4850,4f8bfe3
+budget-grade-plane,kanoite_plane,signoff --only timing,77.3,0.0,12.19,0,not run,4845,4f8bfe3

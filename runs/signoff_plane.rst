@@ -47,3 +47,36 @@ through them are estimates with a 10% derate, and their power and IR drop are
 the Liberty's and the specification's figures. ASAP7 has no LVS deck; the
 command traced the GDS's metal to the cells' pins instead. The plane's timing
 inside the top is judged by the flat timing run (*Flat timing*), not here.
+
+Least input delay bound
+-----------------------
+
+The sign-off configurations of the plane, the ECO plane and the grade plane
+bind the constraints' least input delay on the pins that spine registers drive
+to 1.0 ps in both modes, the figure that the specification derives (Budgets,
+Spine-plane ports) and that the constraints set. Until commit 4f8bfe3 they let
+it go up to 8 ps (grade 4 ps), so a plane constraint file that went back to
+those figures would still have passed the port-budget check. Neither the
+constraints nor the layouts changed.
+
+Runs budget-plane, budget-eco-plane and budget-grade-plane ran the sign-off
+command's timing checks alone (``--only timing --record -j 4``, each with its own
+output folder, side by side) on the three levels, built again from the flow of
+commit 8bccd3d in an empty build folder. The plane's flow gave setup +19.4 ps at
+SS and hold +11.4 ps at FF, as in spare-plane-2. At each level the eight timing
+checks passed, the port budgets of both modes among them, and the figures equal
+those that so-plane-2, so-eco-plane-6 and so-grade-plane-1 recorded, so
+``runs/signoff.csv`` did not change:
+
+::
+
+   SIGNOFF PARTIAL kanoite_plane (not signed off): 8 passed; not applicable: record; ...
+   figures: period_ns=0.8888 setup_slack_ns=0.021304 hold_slack_ns=0.013636 timed_endpoints=13390 ...
+   SIGNOFF PARTIAL kanoite_plane_eco (not signed off): 8 passed; not applicable: record; ...
+   figures: period_ns=0.8888 setup_slack_ns=0.019727 hold_slack_ns=0.013636 timed_endpoints=13486 ...
+   SIGNOFF PARTIAL kanoite_plane_1200 (not signed off): 8 passed; not applicable: record; ...
+   figures: period_ns=0.8333 setup_slack_ns=0.077281 hold_slack_ns=0.01219 timed_endpoints=13486 ...
+
+Each run took about 180 s and peaked at 3.8 to 3.9 GB. The other checks, whole
+runs included, were not run again: their inputs other than these bounds are
+unchanged.
