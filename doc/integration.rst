@@ -301,7 +301,7 @@ Ports                                        Port delay (ps)  In block (ps)
 
 The path from ``rst_n`` to the synchronizer is bounded to one functional cycle
 of the grade (833.3 ps). The plane's own ports take 458.3 ps on the spine side,
-and the spine's paths into a plane have a least delay of 4 ps in the grade
-(8 ps in the released plane). ``make handoff-grade`` collects the grade's views
+and the spine's paths into a plane have a least delay of 1.0 ps, as in the
+released plane. ``make handoff-grade`` collects the grade's views
 of both levels into ``build/handoff_1200``, with its flat timing, in the same
 set of files as ``make handoff``.

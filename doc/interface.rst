@@ -138,10 +138,20 @@ Ingress
 
 ``in_ready`` comes from a register. Behind it a two-cell skid buffer takes the
 cells that arrive while a hold reaches the pin. Cells are processed in the order
-accepted, and no accepted cell is lost or duplicated. ``in_ready`` falls when the
-spine holds at rank stage 2, while a configuration cell waits or runs, while the
-response FIFO is full and during the reset walk. It may fall one or two cycles
-after the cause; the skid takes those cells.
+accepted, and no accepted cell is lost or duplicated. The design takes
+``in_data`` only at a transfer, so a cell that has not been transferred may be
+withdrawn or changed.
+
+``in_ready`` falls when the spine holds at rank stage 2, while a configuration
+cell waits or runs, while the response FIFO is full and during the reset walk.
+It may fall one or two cycles after the cause, and the skid takes those cells.
+``in_ready`` is 1 after edge t+1 when edge t was no hold edge and, after edge t,
+the skid is empty, no configuration cell is in the ingress register and the
+response FIFO has room. It can therefore rise for a single edge between two
+held cells.
+
+A cell dropped at ingress takes the ingress register for one edge, during a
+hold too, and issues no lookup.
 
 Pipeline timing
 ---------------
@@ -172,14 +182,17 @@ beat of an uncontended cell is on the link output from edge E+12+w, with w from 
 to 7 the wait for the slot. Ingress to link buffer is 10 cycles, within the bound
 of 11.
 
-While the spine holds, the stages from the ingress register to rank stage 1 stop
-together. Lookups already issued complete in the planes and their rows wait in a
-skid in the spine, so a held cell and the cells behind it keep the
-rows formed at their lookups. A stage that is empty when a hold starts stays
-empty until the hold ends, so gaps between cells are kept: a cell is decided at
-rank stage 2 six edges after its issue edge, plus every edge on which the spine
-held between its issue edge and its arrival at rank stage 2. Stages from rank stage 2 on never
-stop.
+While the spine holds, the stages from the lookup issue to rank stage 1 stop
+together. The ingress register stops only while it holds a data or
+configuration cell: an empty one takes the next cell at a hold edge too, and
+that cell issues at the first edge without a hold. Lookups already issued
+complete in the planes and their rows wait in a skid in the spine, so a held
+cell and the cells behind it keep the rows formed at their lookups. A stage from
+the lookup issue to rank stage 1 that is empty when a hold starts stays empty
+until the hold ends, so the gaps between issued cells are kept: a cell is
+decided at rank stage 2 six edges after its issue edge, plus every edge on which
+the spine held between its issue edge and its arrival at rank stage 2. Stages
+from rank stage 2 on never stop.
 
 Counts
 ------
@@ -224,7 +237,8 @@ queue credits. It decides as follows.
    carries a halve. A dropped cell sends ``gnt_halve`` 0.
 
 A taken link consumes one free row at once, so the next cell sees it. A queue
-row is returned when its cell's last beat has left the bank.
+row is returned when its cell's last beat has left the bank. With ``link_sop`` 1
+after edge S, the row of that cell can be taken at rank stage 2 from edge S+9.
 
 The rank count adds exactly 64 bytes for a cell in flight ahead, whatever that
 cell adds to the count when it writes back. The following cases follow from the
@@ -272,7 +286,8 @@ can check at the pins:
   with (e + 2L) mod 8 = 7;
 - a link starts no more cells than credits it has received.
 
-Credit counters reset to 0 and count ``link_credit`` pulses. A pulse that would
+Credit counters reset to 0 and count ``link_credit`` pulses. A pulse sampled at
+edge n can start a cell whose ``link_sop`` is 1 after edge n+3. A pulse that would
 take a counter above 63 is dropped and counted in the plane's
 ``credit_overflow``. A drop at the edge that clears the counter by a register
 write is counted after the clear.
@@ -292,6 +307,10 @@ Bits        Command field
 15 to 0     Write data
 ==========  ===============================================================
 
+Other bits of a command, the write data of a read, every bit of a beat whose
+bit 63 is 0 and every header bit of a configuration cell but the destination and
+tag are ignored.
+
 =========  ===============================================================
 Bits       Address field
 =========  ===============================================================
@@ -300,6 +319,9 @@ Bits       Address field
 13 to 12   Plane
 11 to 0    Local address, passed to the plane unchanged
 =========  ===============================================================
+
+With bit 14 set, bits 13 to 12 are ignored. The response returns the address as
+sent.
 
 Each present command gives one response word on ``rsp_data``:
 
@@ -317,11 +339,22 @@ Bits        Response field
 other bits  0
 ==========  ===============================================================
 
+``rsp_valid`` stays 1 and ``rsp_data`` unchanged until the word is transferred.
+
 The configuration cell waits at the ingress register until every earlier data
-cell has written back its count. Its commands then run in order, and ingress takes
-the next cell only after the last response is in the response FIFO (eight
-words). Every earlier cell therefore sees the old state and every later cell the
-new one. A full response FIFO stops the commands until ``rsp_ready`` frees a word.
+cell has written back its count or been dropped. A drop counter that it reads
+counts every earlier cell and no later one. Its commands then run in order, and
+ingress takes the next cell only after the last response is in the response FIFO
+(eight words). Every earlier cell therefore sees the old state and every later
+cell the new one. A full response FIFO stops the commands until ``rsp_ready``
+frees a word.
+
+With the response FIFO free, a beat takes one edge when it holds no command or a
+spine command, seven edges for a command to a count register (0x800 + 4d + l)
+and five for any other plane command. A configuration cell ends at most 8 edges a
+beat after the last earlier write-back, not counting edges on which a full
+response FIFO stops its commands, and the next cell enters the ingress register
+at the edge after the cell ends.
 
 Spine registers
 ~~~~~~~~~~~~~~~
@@ -360,7 +393,10 @@ other                        R        0       Spare: reads 0, writes are ignored
 
 Only bits that a register holds are written; the rest read 0. A write to a
 read-only register is ignored and answered without error. ``credit_overflow``
-saturates at 0xFFFF.
+saturates at 0xFFFF. A cell counts in 0x620 + l from its bank write until its
+last beat has left the bank. A read of 0x600, 0x610 + l or 0x620 + l during
+traffic returns the value at one edge between the command's start and its
+response; which edge is free.
 
 A spare address reads 0, and a write to it changes nothing, in every build. The
 error bit of its response depends on the build:

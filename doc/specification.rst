@@ -187,8 +187,11 @@ The wait for a link's bank slot comes after the link buffer and lies outside the
 bound.
 
 A cell whose eligible links are all full holds at rank stage 2. The spine stages
-ahead of it stop through their clock gates, lookups already issued land in a
-skid in the spine, and the planes never stall. ``in_ready`` comes from
+from the lookup issue to rank stage 1 stop through their clock gates, lookups
+already issued land in a skid in the spine, and the planes never stall. The
+ingress register stops only while it holds a data or configuration cell, so an
+empty one takes the next cell during a hold, and that cell issues at the first
+edge without a hold. ``in_ready`` comes from
 a register, and a two-cell skid at ingress takes the cells that arrive while a
 hold reaches the pin. A hold ends at the hold limit, so a dead link cannot keep a
 configuration cell out for good.

@@ -29,11 +29,11 @@ set gate_tap_tries 24
 
 # Scan enable branch
 # The planes take scan_en at 55% of the period, 458.3 ps, which leaves 103.3 ps from the die pin's 355 ps budget
-# to the four plane pins. Sign-off holds scan_en constant in func mode and times it at 5 ns in shift mode, but the
-# layout's view leaves it free, so that the shift paths get hold repair, and times it at 833.3 ps. There the
-# released branch of RVT buffers missed by 38 ps after the tree, by the placement's wire estimate, and the repair
-# after the tree chased that miss across the spine. SLVT buffers of the largest size take 10 ps off it, and the
-# routed wires meet it.
+# to the four plane pins. Both levels' constraints hold scan_en constant in both modes (0 in func, 1 in shift),
+# so sign-off never times it. Only the layout's mode-less view leaves it free, so that the shift paths get hold
+# repair, and times it at the functional period, 833.3 ps. There the released branch of RVT buffers missed by
+# 38 ps after the tree, by the placement's wire estimate, and the repair after the tree chased that miss across
+# the spine. SLVT buffers of the largest size take 10 ps off it, and the routed wires meet it.
 set branch_buffer BUFx24_ASAP7_75t_SL
 
 # Crosstalk repairs
