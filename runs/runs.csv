@@ -97,3 +97,6 @@ so-grade-top-1,kanoite_spr,signoff (not ended),not kept,not kept,not kept,not ke
 budget-plane,kanoite_plane,signoff --only timing,21.3,0.0,13.64,0,not run,4834,4f8bfe3
 budget-eco-plane,kanoite_plane,signoff --only timing,19.7,0.0,13.64,0,not run,4850,4f8bfe3
 budget-grade-plane,kanoite_plane,signoff --only timing,77.3,0.0,12.19,0,not run,4845,4f8bfe3
+so-plane-3,kanoite_plane,signoff,21.3,0.0,13.64,0,0,4834,0287e46
+ir-top-1,kanoite_spr,signoff --only ir,28.3,0.0,5.40,0,not run,42854,0287e46
+ir-top-2,kanoite_spr,signoff --only ir,28.3,0.0,5.40,0,not run,42854,0287e46

@@ -77,6 +77,12 @@ those that so-plane-2, so-eco-plane-6 and so-grade-plane-1 recorded, so
    SIGNOFF PARTIAL kanoite_plane_1200 (not signed off): 8 passed; not applicable: record; ...
    figures: period_ns=0.8333 setup_slack_ns=0.077281 hold_slack_ns=0.01219 timed_endpoints=13486 ...
 
-Each run took about 180 s and peaked at 3.8 to 3.9 GB. The other checks, whole
-runs included, were not run again: their inputs other than these bounds are
-unchanged.
+Each run took about 180 s and peaked at 3.8 to 3.9 GB. A whole run on the same
+plane followed (so-plane-3, ``make signoff-plane`` at commit 0287e46, 588 s, peak
+6.7 GB): SIGNOFF PASS with 29 checks passed, the record check among them (16 of
+16 figures within their bounds of ``runs/signoff.csv``). The ECO plane and the
+grade plane were not run whole again.
+
+::
+
+   SIGNOFF PASS kanoite_plane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

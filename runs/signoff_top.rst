@@ -102,3 +102,24 @@ of each plane as a load at its pins' centre line; a load spread along the pins
 was not analysed, and that stands in the pending list. Three mutants survive
 (two in the in-flight table's round-start bookkeeping, one bank clock enable
 that stays on), within the bars.
+
+Drop check on the top with spares, tried again
+----------------------------------------------
+
+The top with spares was built again from the flow of commit 0287e46 in an empty
+build folder (setup +28.3 ps at SS and hold +5.4 ps at FF in the flow, as in
+spare-top-5), and the sign-off command's drop check was run alone on it
+(``--only ir -j 4``, own output folder) to try the pending row on the plane
+copies' load again.
+
+ir-top-1 ran before the plane had a whole run in the build folder. The check
+passed at 1.52% on VDD and 1.46% on VSS, the worst at the sequence macro, but its
+script gave each plane copy 0 W, and no note said so. The verdict of such a
+run is PARTIAL, and a whole run of the top fails its levels check without the
+plane's run, so this does not reach a sign-off verdict. ir-top-2 ran after the
+plane's whole run so-plane-3 and gave each copy that run's 83.1 mW: the same
+drop, and the largest M6 currents, 4.28 mA each, still flow into the nodes at
+x 52.6 um, the centre line of ``u_plane0``, as in so-top-5. The pending row
+stays, with ``make check-ir-spread`` standing in. Run on the same build, it
+passed with each pin's current at its worst via: 1.96% on VDD and 1.97% on VSS
+of the top's 2.0% share, as before.
