@@ -142,8 +142,9 @@ The equivalence check of metal-1's netlist with the RTL under both patches
 then failed at ``rsp_data[61]``: the ring takes the error bit from an inverter,
 whose input also feeds the output register's bypass, which still carried the
 old bit when the ring is empty. The fix's gate ``true`` now gives the fixed bit
-to the bypass too, and the check passed (metal-2). That path runs through the
-whole decode:
+to the bypass too, and the check passed (metal-2), with 5 black boxes compared
+at their pins (the line is in *Tool log excerpts*, Top-level equivalence of
+metal-2). That path runs through the whole decode:
 
 ::
 
@@ -151,7 +152,6 @@ whole decode:
    flow: clusters c25, c28, c21, c20, gates taken forward: worst setup -142.6 ps on placement wires
    flow: no cell added, removed, resized or moved; 21 spare cells used; 0 routing violations
    flow: fixed top setup -170.6 ps, tns -212.0 ps, hold 8.7 ps
-   eqcheck-top: pass (exit 0), 5 boxes compared at their pins
 
 The sign-off command's frozen check passed on metal-2 too (13 of 13 items,
 ``--only frozen``), with 0 cells added, removed, resized or moved and 42 nets
