@@ -145,10 +145,10 @@ withdrawn or changed.
 ``in_ready`` falls when the spine holds at rank stage 2, while a configuration
 cell waits or runs, while the response FIFO is full and during the reset walk.
 It may fall one or two cycles after the cause, and the skid takes those cells.
-``in_ready`` is 1 after edge t+1 when edge t was no hold edge and, after edge t,
-the skid is empty, no configuration cell is in the ingress register and the
-response FIFO has room. It can therefore rise for a single edge between two
-held cells.
+Once the reset walk has ended, ``in_ready`` is 1 after edge t+1 when edge t was
+no hold edge and, after edge t, the skid is empty, no configuration cell is in
+the ingress register and the response FIFO has room. It can therefore rise for
+a single edge between two held cells.
 
 A cell dropped at ingress takes the ingress register for one edge, during a
 hold too, and issues no lookup.
@@ -352,7 +352,8 @@ frees a word.
 With the response FIFO free, a beat takes one edge when it holds no command or a
 spine command, seven edges for a command to a count register (0x800 + 4d + l)
 and five for any other plane command. A configuration cell ends at most 8 edges a
-beat after the last earlier write-back, not counting edges on which a full
+beat after the later of its entry into the ingress register and the last
+write-back or drop of an earlier data cell, not counting edges on which a full
 response FIFO stops its commands, and the next cell enters the ingress register
 at the edge after the cell ends.
 
